@@ -1,0 +1,261 @@
+Design plan
+===========
+
+usb4_decode is the link-decode and tunnel-state block of the capture ASIC of a USB4
+protocol analyzer. It taps one link, decodes both directions, tracks the state of
+every path, runs the trigger units and hands a fixed-latency, time-stamped copy of
+each direction to the capture memory. It is one flat level in ASAP7, closed at
+1.406 GHz at SS (0.63 V, 100 C), with 24 SRAM macros. What the ports do is in the
+interface specification. This note gives how it is built and why.
+
+Data flow
+---------
+
+Each direction runs west to east across the die::
+
+  lanes -> lane front end -> bonding -> crossing FIFO -> parser -> path context -> tagger -> out_<dir>_*
+  (rx_clk, west strip)                 (2 x 32x46)       (core)    (4 x 256x128     (2 x 256x34,
+                                                                     + 256x64)        east strip)
+                                                          \-> trigger units -> out_trig_hit
+
+The sideband decoders and the configuration port sit beside this path. All units
+after the crossing run at a fixed number of core cycles, so the receive-to-output
+latency moves only with the crossing's synchronizer.
+
+Units
+-----
+
+Lane front end (rx_clk, four instances)
+  A 66-bit window of the last two lane words and a 33-way shifter take 33 bits at the
+  candidate header position each cycle. The lock state machine checks the header of
+  every block, slips one bit after each bad candidate while hunting, and declares or
+  drops lock as the interface specification gives. The gearbox removes the header and
+  gives exactly 32 payload bits a cycle. The descrambler advances its LFSR 32 steps a
+  cycle over data blocks. Ordered sets, and SYNC ordered sets among them, are flagged.
+
+Bonding and FIFO writer (rx_clk, one per direction)
+  Each lane's words wait in an 8-entry flop FIFO. At the first SYNC ordered set seen
+  on both lanes within the skew window the read sides are aligned, and from then on
+  one 64-bit word a cycle is written to the crossing FIFO, with its link kind and the
+  lane status bits.
+
+Crossing FIFO (one per direction)
+  Two fakeregfile_32x46 side by side form 32 entries of 92 bits: data, link kind,
+  lock and deskew status. Pointers are Gray coded and cross through two-register
+  synchronizers. The reader takes an entry as soon as the synchronized write pointer
+  shows it, so a word reaches the core 2 or 3 core cycles after it is written. See
+  Crossing reset for the reset handshake.
+
+Packet parser (core_clk, one per direction)
+  Frames packets on 64-bit words, checks the HEC, hunts for framing, decodes
+  path-configuration packets and emits one context operation per framed packet, in
+  receive order, together with the word stream.
+
+Path context (core_clk, one per direction)
+  Four banks, bank = HopID[9:8], entry = HopID[7:0], each a fakeram_256x128 (state)
+  and a fakeram_256x64 (statistics). See Context schedule.
+
+Trigger units (core_clk, ``TRIGGER_COUNT``)
+  The word streams and the context results are registered once per direction in the
+  array and again at each unit. Each unit compares the header, the state after the
+  packet's operation and one payload word, and fires at a fixed offset from the
+  header.
+
+Tagger (core_clk, one per direction)
+  A delay line of fixed length on two fakeram7_256x34 used as one 68-bit single-port
+  memory, the 64-entry stamp FIFO and the output registers. See Tagger.
+
+Sideband decoder (core_clk, one per wire), configuration port, time base
+  As the interface specification gives them.
+
+OCCs and resets
+  ``u_core_occ`` and ``u_rx_occ`` are the roots of the two trees. See Clocks.
+
+Core pipeline
+-------------
+
+Cycle P0 is the cycle in which a word is presented to the parser by the crossing
+FIFO's output register. Every later position is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - P0
+     - word at the parser input, time base sampled for its stamp
+   * - P0 + 2
+     - word stream and context operation leave the parser (O0)
+   * - O0 + 8
+     - context result of the operation, retimed to this fixed cycle
+   * - O0 + 14
+     - trigger hit at ``out_trig_hit``
+   * - O0 + 136
+     - word at ``out_<dir>_*`` (P0 + 138)
+
+These constants stand in ``usb4_decode_pkg``. The hit leads its header word at the
+output by 122 cycles, so the capture memory can keep pre-trigger data.
+
+Receive latency budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Core cycles
+   * - lane front end and bonding, about 10 rx_clk cycles
+     - 23
+   * - crossing, write to parser input
+     - 2 to 3
+   * - parser to output
+     - 138
+   * - total
+     - about 164, limit 200
+
+Context schedule
+----------------
+
+The context is the block's critical loop. An operation takes two core cycles of its
+bank's single port: the read on an even edge of a free-running slot toggle, the
+write-back on the next odd edge. At most one operation issues per even edge, whatever
+its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Operation n
+     - Operation n+1 (same bank)
+   * - t (even)
+     - read issued
+     -
+   * - t+1
+     - read data registered
+     -
+   * - t+2
+     - result registered (forward mux, 40-bit adds, state update)
+     - read issued
+   * - t+3
+     - result written
+     - read data registered
+   * - t+4
+     -
+     - result registered, from operation n's result register when the HopIDs match
+   * - t+5
+     -
+     - result written
+
+* Operation n+1 reads before operation n's write lands, so the forward compare is
+  only against the one result in flight. Operation n+2 reads after it.
+* Parser operations (packets and path configurations) enter a header queue in receive
+  order and issue on the first free even edge. The crossing can deliver two words in
+  adjacent cycles, so two operations can arrive one cycle apart, and an operation
+  that arrives in an odd cycle waits for the next even one. Operations arrive at most
+  once per 2.25 cycles on average, and the queue never holds more than two.
+* Configuration-port accesses take only even edges on which no parser operation
+  issues. They are ordered by the same forward compare. At full line rate of one-word
+  packets about one even edge in nine is free.
+* Results are retimed to O0 + 8, so trigger hits and stamps keep a fixed offset from
+  the receive data, whatever the wait was.
+* After a core reset, the clear writes every entry of all eight macros on every edge,
+  256 cycles, while receive words are dropped and ``cfg_ready`` is low.
+* The SRAM read path (clock to ``rd_out``, 218 ps, 240 ps with the 10% derate for a
+  typical-only view) ends at a register, and the 40-bit adders work register to
+  register. No SRAM-to-SRAM path exists in one cycle.
+
+Tagger
+------
+
+The tagger delays each direction by a fixed number of cycles in two fakeram7_256x34
+used as one 68-bit single-port memory (64 data bits and 4 kind bits). Every arriving
+word is stored, at sequential addresses. A shift register of arrival bits, as long as
+the delay, says when the next word is due, and its read always takes the port in that
+cycle. A word that arrives in a read cycle waits in a four-entry write queue and is
+written in the next free cycle. Words arrive on at most 0.45 of the cycles, so reads
+and writes take at most 0.9 of them.
+
+At the output each word gets its arrival time from the output-side time copy (the
+time base as it stood 138 cycles earlier) and the stamp of its packet, which waits in
+a 64-entry flop FIFO from the context result to the packet's header word. At most 57
+packets of one word fit in the delay, so 64 entries suffice.
+
+Crossing reset
+--------------
+
+The two sides of a crossing FIFO share one reset sequence, with flags that cross in
+both directions through synchronizers.
+
+* A reset of either side raises that side's request flag. The other side stops
+  writing or reading as soon as it sees the flag.
+* The writer keeps its pointer where it stands until it sees the reader's
+  acknowledgement, so the reader never sees a cleared write pointer before it knows
+  of the reset. Only then does it clear the pointer.
+* The reader ignores the write pointer while any flag is up, clears its own pointer
+  and signals a break to the parser, which cuts the open packet short.
+* Each side leaves the sequence only when its own reset has ended and it has seen the
+  other side's flag fall, and the writer holds its cleared pointer for two rx_clk
+  cycles before its flag falls, so the reader sees the cleared pointer first.
+
+The round trip takes about three rx_clk and three core_clk cycles. The interface
+specification asks each reset to be at least 8 cycles of its own clock, so that every
+synchronizer and pipeline register of its domain is cleared. The sequence then
+completes by itself.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - PLL through ``u_core_occ``
+     - 0.7112 ns
+     - 21 ps
+     - 8 ps
+   * - rx_clk
+     - PHY through ``u_rx_occ``
+     - 1.6 ns
+     - 48 ps
+     - 8 ps
+   * - scan_clk
+     - tester
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Each OCC joins two clock gates by an OR cell: one on its functional clock, one on
+scan_clk. The scan_clk gate is enabled by scan_en itself, so no scan_clk edge reaches
+the tree after scan_en falls and shifting resumes with no dead cycle, alike in both
+OCCs. The functional gate passes the functional clock in functional mode and exactly
+two pulses after each fall of scan_en in test mode. A handshake over synchronizers
+closes one side before the other opens when test_mode changes. Its select registers
+clear asynchronously to the functional selection while the domain's reset is
+asserted with test_mode low, so a stopped scan_clk at power-up cannot leave the
+domain without a clock. The SDC selects the path of each mode by case analysis 0 on
+the enable pin of the gate that the mode does not use.
+
+core_clk and rx_clk are asynchronous. Every crossing has a set_max_delay and a hold
+false path, never a clock group.
+
+Floorplan
+---------
+
+The core is about 270 by 180 um (1.5:1, long axis west to east) at 62% utilization of
+cells and macros. The layout scripts find every object by query.
+
+* West strip: the rx_clk domain, downstream lanes south and upstream north, the rx
+  OCC beside the rx_clk pin. The four crossing regfiles stand at its east side, pins
+  facing east (MY) to the core readers.
+* Context rows: downstream banks along the south edge, upstream banks along the north
+  edge. Each bank is a state and a statistics macro mirrored about a 12 um pin channel
+  that holds the bank's read and result registers.
+* Middle band: both streams, the parsers, the context pipelines and the trigger array.
+* East strip: the tagger macros, one pair per direction near its corner, then the
+  stamp logic, the output registers and the configuration port.
+* Power: M1 and M2 followpins, a mesh on M8 and M9 with via stacks down to M2, and M5
+  straps over each macro to reach its M4 pins. M3 to M7 carry signals.
