@@ -361,10 +361,14 @@ Latency
 ~~~~~~~
 
 Each word leaves ``out_<dir>_*`` exactly 138 core cycles after it reached the parser.
-Between the ``rx_clk`` edge at which a word's last bit is taken and the parser, the
-latency is fixed but for the crossing's synchronizer, which can add one core cycle.
-Counted in core clock edges from that ``rx_clk`` edge to the output edge, receive to
-output takes at most 200 core cycles, and its spread over all words is at most one.
+A word's receive edge is the ``rx_clk`` edge at which the first header bit of its
+block is taken on the later of its two lanes, plus one ``rx_clk`` cycle for each
+earlier word of the block. The gearbox moves single bits by up to two cycles, so the
+receive edge is counted per word, not per bit. Between the receive edge and the
+parser the latency is fixed but for the crossing's synchronizer, which can add one
+core cycle. Counted in core clock edges from the receive edge to the output edge,
+receive to output takes at most 200 core cycles, and its spread over all words is at
+most one.
 
 Throughput
 ~~~~~~~~~~
@@ -391,7 +395,9 @@ Each match adds one to the unit's COUNT. The unit fires when COUNT reaches THRES
 pulses ``out_trig_hit[i]`` for one cycle exactly 122 core cycles before its packet's
 header word leaves ``out_<dir>_*``. Units are independent: several can fire on one
 packet, and their bits then pulse in the same cycle. Disabled units neither count
-nor fire. Writing CTRL clears COUNT.
+nor fire. Writing CTRL clears COUNT and restarts the unit: packets whose header word
+reached the parser in the 20 core cycles before the CTRL data beat is taken may fire
+under the old setting or be dropped, and never match the new one.
 
 Sideband decoder
 ----------------
@@ -609,7 +615,7 @@ Ordering where requests meet
    * - Configuration-port context access and packets on the same entry
      - The access is ordered against packets at one point, between two packets. A read returns the state and statistics as of that point. A write replaces them, and packets ordered after it see the written value. Which two packets it falls between is free, but the access takes effect within 64 core cycles of its command, also at full line rate.
    * - Configuration write of a trigger register and a packet on that unit
-     - Free: the packet is matched with either the old or the new setting.
+     - Free: the packet is matched with the old or the new value of each register. A CTRL write drops the unit's packets in flight instead (see Trigger units).
    * - Two trigger units on one packet
      - Both fire, in the same cycle.
    * - Context accesses while the port is busy
@@ -674,5 +680,6 @@ clock, starting within eight of its functional clock cycles, and nothing else un
 pulse shorter than half a period of either. In test mode the reset synchronizers are
 bypassed, so each domain's reset follows its port.
 
-After power-up with ``scan_clk`` stopped and ``test_mode`` low, each OCC passes its
-functional clock once its domain's reset has been asserted.
+After power-up with ``scan_clk`` stopped low and ``test_mode`` low, each OCC passes
+its functional clock once its domain's reset has been asserted. A ``scan_clk`` stopped
+high is not allowed: the scan-side clock gate then keeps its power-up enable.
