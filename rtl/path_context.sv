@@ -24,7 +24,7 @@ module path_context
 
   // RESULTS
   output logic         result_valid,
-  output logic [127:0] result_state,
+  output logic [31:0]  result_state,    // state[31:0], all that triggers and stamps use
   output logic         clear_busy
 );
 
@@ -33,19 +33,30 @@ module path_context
   localparam logic [1:0] OPERATION_READ = 2'd2;
   localparam logic [1:0] OPERATION_WRITE = 2'd3;
   localparam int BANK_COUNT = 4;
+  localparam int ENTRY_WIDTH = 192;
+  localparam int SLICE_COUNT = 8;
+  localparam int SLICE_WIDTH = ENTRY_WIDTH / SLICE_COUNT;
   localparam int QUEUE_DEPTH = 2;
   localparam int RETIME_STAGES = CONTEXT_LATENCY - 1;
 
   // SLOT TOGGLE
-  // Reads are issued on the edge that ends an issue cycle and write-backs on the edge that
-  // ends the following update cycle, so a bank port never sees both on one edge.
+  // The bank port registers take read requests at the end of issue cycles and write-backs at
+  // the end of the cycles between them, so every macro reads on even edges and writes on odd
+  // edges, and at most one operation issues per even edge. Separate copies of the toggle
+  // enable the wide issue and hold registers, to keep the fanout of each copy low.
   logic issue_cycle_q;
+  logic issue_load_q;
+  logic hold_load_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_cycle_q <= 1'b0;
+      issue_load_q <= 1'b0;
+      hold_load_q <= 1'b1;
     end else begin
       issue_cycle_q <= !issue_cycle_q;
+      issue_load_q <= !issue_load_q;
+      hold_load_q <= !hold_load_q;
     end
   end
 
@@ -84,53 +95,50 @@ module path_context
     end
   end
 
-  // ACCESS REGISTER
-  logic         access_ready_q;
-  logic         access_pending_q;   // taken, not yet issued
-  logic         access_busy_q;      // taken, not yet answered
-  logic         access_write_q;
-  logic [9:0]   access_hopid_q;
-  logic [191:0] access_wdata_q;
-  logic         access_taken;
-  logic         access_answered;
-  logic         issue_access;
+  // ACCESS PORT
+  // An access stays offered with its fields held until it is taken, and it is taken only in its
+  // own update cycle, so its write data comes straight from the port and needs no register here.
+  logic       access_offered_q;   // offered in the previous cycle and not taken
+  logic       access_issued_q;
+  logic       access_write_q;
+  logic [9:0] access_hopid_q;
+  logic       access_ready_q;
+  logic       access_pending;
+  logic       access_taken;
+  logic       issue_access;
 
   assign access_taken = access_valid && access_ready_q;
+  assign access_pending = access_offered_q && !access_issued_q && !clearing_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      access_ready_q <= 1'b0;
-      access_pending_q <= 1'b0;
-      access_busy_q <= 1'b0;
+      access_offered_q <= 1'b0;
+      access_issued_q <= 1'b0;
     end else begin
-      access_ready_q <= !access_busy_q && !clearing_q && !access_taken;
-      if (access_taken) begin
-        access_pending_q <= 1'b1;
-      end else if (issue_access) begin
-        access_pending_q <= 1'b0;
-      end
-      if (access_taken) begin
-        access_busy_q <= 1'b1;
-      end else if (access_answered) begin
-        access_busy_q <= 1'b0;
+      access_offered_q <= access_valid && !access_taken;
+      if (issue_access) begin
+        access_issued_q <= 1'b1;
+      end else if (access_taken) begin
+        access_issued_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_taken) begin
-      access_write_q <= access_write;
-      access_hopid_q <= access_hopid;
-      access_wdata_q <= access_wdata;
-    end
+    access_write_q <= access_write;
+    access_hopid_q <= access_hopid;
   end
-
-  assign access_ready = access_ready_q;
 
   // HEADER QUEUE
   // Parser operations wait here in receive order. An operation that arrives in an issue cycle
-  // with the queue empty goes straight to the issue register.
+  // with the queue empty goes straight to the issue register. Two entries suffice because the
+  // crossing delivers at most n + 1 words in any 2n cycles, so every operation issues in the
+  // first or second issue cycle after it arrives, and only operations of the last three cycles
+  // can be waiting, which is never more than two.
   logic [1:0]  queue_count_q;
+  logic        queue_occupied_q;   // copy of queue_count_q != 0 for the wide issue select
+  logic        queue_write_index_q;
+  logic        queue_read_index_q;
   logic        queue_config_q [QUEUE_DEPTH];
   logic [9:0]  queue_hopid_q [QUEUE_DEPTH];
   logic [59:0] queue_data_q [QUEUE_DEPTH];
@@ -141,70 +149,88 @@ module path_context
   logic        issue;
   logic        enqueue;
   logic        dequeue;
-  logic        enqueue_head;
-  logic        enqueue_tail;
 
   assign queue_occupied = queue_count_q != 2'd0;
   assign issue_queue = issue_cycle_q && queue_occupied;
   assign issue_input = issue_cycle_q && !queue_occupied && op_valid;
-  assign issue_access = issue_cycle_q && !queue_occupied && !op_valid && access_pending_q;
+  assign issue_access = issue_cycle_q && !queue_occupied && !op_valid && access_pending;
   assign issue = issue_queue || issue_input || issue_access;
 
   assign enqueue = op_valid && !issue_input;
   assign dequeue = issue_queue;
-  assign enqueue_head = enqueue && (queue_count_q == 2'd0 || (queue_count_q == 2'd1 && dequeue));
-  assign enqueue_tail = enqueue && !enqueue_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count_q <= 2'd0;
+      queue_occupied_q <= 1'b0;
+      queue_write_index_q <= 1'b0;
+      queue_read_index_q <= 1'b0;
     end else begin
       queue_count_q <= queue_count_q + 2'(enqueue) - 2'(dequeue);
+      queue_occupied_q <= queue_count_q + 2'(enqueue) - 2'(dequeue) != 2'd0;
+      if (enqueue) begin
+        queue_write_index_q <= !queue_write_index_q;
+      end
+      if (dequeue) begin
+        queue_read_index_q <= !queue_read_index_q;
+      end
     end
   end
 
+  // Every arriving operation is written to the free entry, also one that goes straight to
+  // issue, so the write enables do not wait for the issue decision.
   always_ff @(posedge clk) begin
-    if (enqueue_head) begin
-      queue_config_q[0] <= op_config;
-      queue_hopid_q[0] <= op_hopid;
-      queue_data_q[0] <= op_data;
-      queue_tag_q[0] <= arrival_tag_q;
-    end else if (dequeue) begin
-      queue_config_q[0] <= queue_config_q[1];
-      queue_hopid_q[0] <= queue_hopid_q[1];
-      queue_data_q[0] <= queue_data_q[1];
-      queue_tag_q[0] <= queue_tag_q[1];
-    end
-    if (enqueue_tail) begin
-      queue_config_q[1] <= op_config;
-      queue_hopid_q[1] <= op_hopid;
-      queue_data_q[1] <= op_data;
-      queue_tag_q[1] <= arrival_tag_q;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (op_valid && queue_write_index_q == 1'(index)) begin
+        queue_config_q[index] <= op_config;
+        queue_hopid_q[index] <= op_hopid;
+        queue_data_q[index] <= op_data;
+        queue_tag_q[index] <= arrival_tag_q;
+      end
     end
   end
 
   // ISSUE SELECT
+  // The forward compare is made against each source before the select, which keeps it off
+  // the path through the wide select.
+  logic        issue_valid_q;
+  logic [1:0]  issue_operation_q;
+  logic [9:0]  issue_hopid_q;
+  logic [59:0] issue_data_q;
+  logic        issue_tag_q;
+  logic        issue_forward_q;
   logic [1:0]  next_operation;
   logic [9:0]  next_hopid;
   logic [59:0] next_data;
   logic        next_tag;
+  logic        next_forward;
+  logic        queue_match;
+  logic        input_match;
+  logic        access_match;
+
+  assign queue_match = queue_hopid_q[queue_read_index_q] == issue_hopid_q;
+  assign input_match = op_hopid == issue_hopid_q;
+  assign access_match = access_hopid_q == issue_hopid_q;
 
   always_comb begin
-    if (queue_occupied) begin
-      next_operation = queue_config_q[0] ? OPERATION_CONFIG : OPERATION_PACKET;
-      next_hopid = queue_hopid_q[0];
-      next_data = queue_data_q[0];
-      next_tag = queue_tag_q[0];
+    if (queue_occupied_q) begin
+      next_operation = queue_config_q[queue_read_index_q] ? OPERATION_CONFIG : OPERATION_PACKET;
+      next_hopid = queue_hopid_q[queue_read_index_q];
+      next_data = queue_data_q[queue_read_index_q];
+      next_tag = queue_tag_q[queue_read_index_q];
+      next_forward = queue_match;
     end else if (op_valid) begin
       next_operation = op_config ? OPERATION_CONFIG : OPERATION_PACKET;
       next_hopid = op_hopid;
       next_data = op_data;
       next_tag = arrival_tag_q;
+      next_forward = input_match;
     end else begin
       next_operation = access_write_q ? OPERATION_WRITE : OPERATION_READ;
       next_hopid = access_hopid_q;
       next_data = op_data;
       next_tag = arrival_tag_q;
+      next_forward = access_match;
     end
   end
 
@@ -212,13 +238,6 @@ module path_context
   // Loaded at the end of each issue cycle and held through the read edge. The forward flag
   // marks an operation that reads before the write-back of the one issued one slot earlier
   // to the same entry lands.
-  logic        issue_valid_q;
-  logic [1:0]  issue_operation_q;
-  logic [9:0]  issue_hopid_q;
-  logic [59:0] issue_data_q;
-  logic        issue_tag_q;
-  logic        issue_forward_q;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid_q <= 1'b0;
@@ -228,47 +247,57 @@ module path_context
   end
 
   always_ff @(posedge clk) begin
-    if (issue_cycle_q) begin
+    if (issue_load_q) begin
       issue_operation_q <= next_operation;
       issue_hopid_q <= next_hopid;
       issue_data_q <= next_data;
       issue_tag_q <= next_tag;
-      issue_forward_q <= issue_valid_q && next_hopid == issue_hopid_q;
+      issue_forward_q <= issue_valid_q && next_forward;
     end
   end
 
   // UPDATE REGISTERS
   // The operation reaches these in its update cycle, together with its read data. Outside an
   // update the result register selects itself and holds, and during the clear nothing is
-  // selected, so the result register writes zeros.
-  logic                  update_active;
-  logic [BANK_COUNT-1:0] bank_select_q;
-  logic                  result_select_q;
-  logic                  do_packet_q;
-  logic                  do_config_q;
-  logic                  do_activate_q;
-  logic                  do_read_q;
-  logic                  do_write_q;
-  logic [9:0]            update_hopid_q;
-  logic [59:0]           update_data_q;
-  logic                  update_tag_q;
+  // selected, so the result register writes zeros. The entry selects start the longest path
+  // and are kept once per slice of the entry to keep their fanout low.
+  logic                   update_active;
+  logic                   bank_hit [BANK_COUNT];
+  logic [BANK_COUNT-1:0]  bank_select_q [SLICE_COUNT];
+  logic [SLICE_COUNT-1:0] result_select_q;
+  logic                   do_packet_q;
+  logic                   do_config_q;
+  logic                   do_activate_q;
+  logic                   do_read_q;
+  logic                   do_write_q;
+  logic [9:0]             update_hopid_q;
+  logic [59:0]            update_data_q;
+  logic                   update_tag_q;
 
   assign update_active = issue_cycle_q && issue_valid_q;
 
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_hit
+    assign bank_hit[bank] = update_active && !issue_forward_q && issue_hopid_q[9:8] == 2'(bank);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      bank_select_q <= '0;
-      result_select_q <= 1'b0;
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        bank_select_q[slice] <= '0;
+      end
+      result_select_q <= '0;
       do_packet_q <= 1'b0;
       do_config_q <= 1'b0;
       do_activate_q <= 1'b0;
       do_read_q <= 1'b0;
       do_write_q <= 1'b0;
     end else begin
-      for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        bank_select_q[bank] <= update_active && !issue_forward_q && issue_hopid_q[9:8] == 2'(bank);
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+          bank_select_q[slice][bank] <= bank_hit[bank];
+        end
+        result_select_q[slice] <= !clearing_q && !(update_active && !issue_forward_q);
       end
-      result_select_q <= !clearing_q && !(update_active && !issue_forward_q);
       do_packet_q <= update_active && issue_operation_q == OPERATION_PACKET;
       do_config_q <= update_active && issue_operation_q == OPERATION_CONFIG;
       do_activate_q <= update_active && issue_operation_q == OPERATION_CONFIG && issue_data_q[20];
@@ -284,12 +313,12 @@ module path_context
   end
 
   // BANKS
-  logic [BANK_COUNT-1:0] bank_enable;
-  logic                  bank_write;
-  logic [7:0]            bank_address;
-  logic                  write_back;
-  logic [191:0]          bank_read_data [BANK_COUNT];
-  logic [191:0]          result_q;
+  logic [BANK_COUNT-1:0]  bank_enable;
+  logic                   bank_write;
+  logic [7:0]             bank_address;
+  logic                   write_back;
+  logic [ENTRY_WIDTH-1:0] bank_read_data [BANK_COUNT];
+  logic [ENTRY_WIDTH-1:0] result_q;
 
   assign write_back = do_packet_q || do_config_q || do_write_q;
   assign bank_write = clearing_q || !issue_cycle_q;
@@ -310,14 +339,18 @@ module path_context
   end
 
   // ENTRY SELECT AND FORWARD
-  logic [191:0] entry;
+  logic [ENTRY_WIDTH-1:0] entry;
   logic [127:0] state_old;
   logic [63:0]  statistics_old;
 
   always_comb begin
-    entry = result_select_q ? result_q : '0;
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      entry = entry | (bank_select_q[bank] ? bank_read_data[bank] : '0);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      entry[slice*SLICE_WIDTH +: SLICE_WIDTH] = result_select_q[slice] ? result_q[slice*SLICE_WIDTH +: SLICE_WIDTH] : '0;
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        if (bank_select_q[slice][bank]) begin
+          entry[slice*SLICE_WIDTH +: SLICE_WIDTH] = entry[slice*SLICE_WIDTH +: SLICE_WIDTH] | bank_read_data[bank][slice*SLICE_WIDTH +: SLICE_WIDTH];
+        end
+      end
     end
   end
 
@@ -353,8 +386,8 @@ module path_context
       statistics_new = 64'd0;
     end
     if (do_write_q) begin
-      state_new = access_wdata_q[127:0];
-      statistics_new = access_wdata_q[191:128];
+      state_new = access_wdata[127:0];
+      statistics_new = access_wdata[191:128];
     end
   end
 
@@ -386,30 +419,31 @@ module path_context
   // ACCESS ANSWER
   logic access_resp_valid_q;
 
-  assign access_answered = do_read_q || do_write_q;
-
   always_ff @(posedge clk) begin
     if (reset) begin
+      access_ready_q <= 1'b0;
       access_resp_valid_q <= 1'b0;
     end else begin
-      access_resp_valid_q <= access_answered;
+      access_ready_q <= update_active && issue_operation_q[1];
+      access_resp_valid_q <= access_ready_q;
     end
   end
 
+  assign access_ready = access_ready_q;
   assign access_resp_valid = access_resp_valid_q;
   assign access_rdata = result_q;
 
   // RESULT RETIMING
   // A result is registered 4 to 7 cycles after its operation arrived, depending on the slot
-  // phase and the queue wait. The hold register takes the result register at every result
-  // edge, so each result stays available in one of the two for the four cycles that cover
-  // every wait, and the operation's tag picks the one that holds it.
+  // phase and the queue wait. The hold register copies the result register at every result
+  // edge, so a result stays in one of the two for the four cycles that cover every wait.
+  // The arrival tag of the operation that is due picks the one that holds it.
   logic [RETIME_STAGES-1:0] valid_delay_q;
   logic [RETIME_STAGES-1:0] tag_delay_q;
-  logic [127:0]             hold_state_q;
+  logic [31:0]              hold_state_q;
   logic                     result_current;
   logic                     result_valid_q;
-  logic [127:0]             result_state_q;
+  logic [31:0]              result_state_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -423,15 +457,15 @@ module path_context
 
   always_ff @(posedge clk) begin
     tag_delay_q <= {tag_delay_q[RETIME_STAGES-2:0], arrival_tag_q};
-    if (!issue_cycle_q) begin
-      hold_state_q <= result_q[127:0];
+    if (hold_load_q) begin
+      hold_state_q <= result_q[31:0];
     end
   end
 
   assign result_current = result_from_op_q && result_tag_q == tag_delay_q[RETIME_STAGES-1];
 
   always_ff @(posedge clk) begin
-    result_state_q <= result_current ? result_q[127:0] : hold_state_q;
+    result_state_q <= result_current ? result_q[31:0] : hold_state_q;
   end
 
   assign result_valid = result_valid_q;
@@ -445,7 +479,7 @@ module path_context
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_from_op_q <= 1'b0;
-    end else if (!issue_cycle_q) begin
+    end else if (hold_load_q) begin
       hold_from_op_q <= result_from_op_q;
       hold_tag_q <= result_tag_q;
     end
@@ -457,8 +491,10 @@ module path_context
         else $error("path_context: header queue overflow");
       assert (!(op_valid && clearing_q))
         else $error("path_context: operation during the context clear");
-      assert (!(access_taken && clearing_q))
-        else $error("path_context: access taken during the context clear");
+      assert (!(access_valid && clearing_q))
+        else $error("path_context: access offered during the context clear");
+      assert (!access_offered_q || (access_valid && access_write == access_write_q && access_hopid == access_hopid_q))
+        else $error("path_context: access withdrawn or changed before it was taken");
       assert (!valid_delay_q[RETIME_STAGES-1] || result_current || (hold_from_op_q && hold_tag_q == tag_delay_q[RETIME_STAGES-1]))
         else $error("path_context: result not ready at its fixed cycle");
     end

@@ -314,7 +314,7 @@ module usb4_decode
   logic         dn_access_resp_valid;
   logic [191:0] dn_access_rdata;
   logic         dn_result_valid;
-  logic [127:0] dn_result_state;
+  logic [31:0]  dn_result_state;
 
   logic         up_access_valid;
   logic         up_access_write;
@@ -324,7 +324,7 @@ module usb4_decode
   logic         up_access_resp_valid;
   logic [191:0] up_access_rdata;
   logic         up_result_valid;
-  logic [127:0] up_result_state;
+  logic [31:0]  up_result_state;
 
   path_context u_dn_context (
     .clk               (clk),
@@ -388,7 +388,7 @@ module usb4_decode
     .dn_op_valid     (dn_op_valid),
     .dn_op_header    (dn_op_header),
     .dn_result_valid (dn_result_valid),
-    .dn_result_state (dn_result_state[31:0]),
+    .dn_result_state (dn_result_state),
     .up_word_valid   (up_word_valid),
     .up_word_data    (up_word_data),
     .up_word_kind    (up_word_kind),
@@ -396,7 +396,7 @@ module usb4_decode
     .up_op_valid     (up_op_valid),
     .up_op_header    (up_op_header),
     .up_result_valid (up_result_valid),
-    .up_result_state (up_result_state[31:0]),
+    .up_result_state (up_result_state),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
     .reg_address     (reg_address),
