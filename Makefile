@@ -1,0 +1,162 @@
+DESIGN := usb4_decode
+BUILD ?= build
+WORK := $(BUILD)/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
+REPORTS := $(WORK)/reports/asap7/$(DESIGN)/base
+LOG_DIR := $(WORK)/logs/asap7/$(DESIGN)/base
+STAMPS := $(WORK)/stamps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+include tools/checks.mk
+
+.PHONY: all synth floorplan place cts route final gds views signoff early check_floorplan clean FORCE \
+  ci function xcheck checks clock_cts clock_final vt_share scan_flush equivalence
+all: gds
+
+# INPUTS BY STAGE
+# A stage runs again when the content of its inputs changes, not their dates.
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_32x46
+SLOW_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SYNTH_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_CONFIG := flow/config.mk flow/rc.tcl
+synth_INPUTS = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+synth_SETTINGS =
+floorplan_INPUTS = $(RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_CONFIG) flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+place_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl flow/place_post.tcl flow/report_timing.tcl
+cts_INPUTS = $(RESULTS)/3_place.odb $(FLOW_CONFIG) $(CONSTRAINTS) flow/cts_pre.tcl flow/cts_post.tcl flow/report_timing.tcl
+route_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl
+final_INPUTS = $(RESULTS)/5_route.odb $(FLOW_CONFIG)
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_INPUTS); echo '$($*_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb
+$(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb
+$(STAMPS)/route.sum: $(RESULTS)/4_cts.odb
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb
+
+# SYNTHESIS
+export SYNTH_TOP := $(DESIGN)
+export SYNTH_RTL = $(RTL_FILES)
+export SYNTH_PARAMETERS =
+export SYNTH_LIBERTY = $(SLOW_LIBERTY)
+export SYNTH_LEF = $(SYNTH_LEF_FILES)
+export SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
+export SYNTH_SDC = constraints/func.sdc
+export SYNTH_SDC_DIR = /opt/signoff
+export SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+export SYNTH_REPORTS = $(REPORTS)/synth
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL under rtl/"; exit 1; }
+	$(run_synthesis)
+	echo "source $(abspath constraints/func.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	@cat $(SYNTH_REPORTS)/synth_units.txt
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+	$(FLOW) do-1_synth
+
+# LAYOUT STAGES
+floorplan: $(RESULTS)/2_floorplan.def
+place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(FLOW) do-floorplan
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(FLOW) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(FLOW) do-cts
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(FLOW) do-route
+
+$(RESULTS)/6_final.def: $(STAMPS)/final.sum
+	$(FLOW) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+# HAND-OFF VIEWS
+views: $(RESULTS)/views/$(DESIGN).lef
+
+$(RESULTS)/views/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views.tcl $(CONSTRAINTS)
+	$(write_views)
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	$(call write_def,$<,$@)
+
+# SIGN-OFF
+# Each partial run gets its own folder, because a run empties its folder first.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+signoff: $(RESULTS)/6_final.gds views checks xcheck
+	signoff run $(SIGNOFF_CONFIG)
+
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# OWN CHECKS
+CTS_LAYOUT ?= $(RESULTS)/4_cts.odb
+FINAL_LAYOUT ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+CHAIN_REPORT ?= $(REPORTS)/scan_chains.txt
+
+checks: clock_cts clock_final vt_share scan_flush
+
+clock_cts: $(CTS_LAYOUT)
+	$(call clock_report,$(CTS_LAYOUT),)
+
+clock_final: $(FINAL_LAYOUT) $(FINAL_SPEF)
+	$(call clock_report,$(FINAL_LAYOUT),$(FINAL_SPEF))
+
+vt_share: $(FINAL_LAYOUT)
+	$(call vt_share,$(FINAL_LAYOUT))
+
+scan_flush: $(FINAL_NETLIST)
+	$(call scan_flush,$(FINAL_NETLIST),$(CHAIN_REPORT))
+
+$(FINAL_LAYOUT) $(FINAL_NETLIST) $(FINAL_SPEF): $(RESULTS)/6_final.def
+
+xcheck:
+	$(run_xcheck)
+
+equivalence: $(RESULTS)/6_final.def
+	$(call check_equivalence,$(FINAL_NETLIST))
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks, the layout through detailed routing, the placed design held to the
+# floorplan, the early constraint check on the placed DEF and equivalence of the last netlist with the RTL.
+ci: function final check_floorplan early equivalence
+
+# CHECKS
+check_floorplan: $(RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk $(check_floorplan)
+
+clean:
+	rm -rf $(WORK)
