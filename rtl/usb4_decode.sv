@@ -2,7 +2,7 @@
 module usb4_decode
   import usb4_decode_pkg::*;
 #(
-  parameter int TRIGGER_COUNT = 16
+  parameter int TRIGGER_COUNT = 24
 ) (
   // RECEIVE, WEST
   input  logic                     rx_clk,
