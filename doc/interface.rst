@@ -92,7 +92,7 @@ The top module is ``usb4_decode`` with the parameter ``TRIGGER_COUNT`` (4 to 24)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
-     - Scan chains, inserted in layout. ``scan_out`` is low in functional mode.
+     - Scan chains, inserted in layout. ``scan_out`` shows the last register of each chain and has no meaning outside shift mode.
 
 All outputs except ``cfg_ready`` change only after rising ``core_clk`` edges.
 In functional mode ``test_mode`` and ``scan_en`` are low.

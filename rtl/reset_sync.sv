@@ -8,6 +8,8 @@ module reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic port_reset;
+  logic functional;
 
   // RELEASE CHAIN
   always_ff @(posedge clk or negedge reset_n) begin
@@ -20,7 +22,19 @@ module reset_sync (
     end
   end
 
-  // In test mode the port reset drives the domain directly, so the tester controls it like any other input.
-  assign reset = test_mode ? !reset_n : stage2_q;
+  // TEST BYPASS
+  // In test mode the port reset drives the domain directly, so the tester controls it like any
+  // other input. The select is one kit cell, so that test_mode held at 0 cuts the port's path to
+  // the domain in the netlist as well as in the logic.
+  assign port_reset = !reset_n;
+  assign functional = !test_mode;
+
+  AO22x2_ASAP7_75t_SL u_bypass (
+    .A1 (test_mode),
+    .A2 (port_reset),
+    .B1 (functional),
+    .B2 (stage2_q),
+    .Y  (reset)
+  );
 
 endmodule
