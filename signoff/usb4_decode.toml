@@ -20,6 +20,31 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# PORTS
+# The limits give the functional budgets. The tester's budgets in shift mode, and the
+# driver and load of every port, are the project's own.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["rx_*", "cfg_*", "out_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [1.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [1.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -36,6 +61,62 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+# CROSSINGS
+# Test modes first: the tester drives both resets straight through the synchronizer bypass.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds each reset static around the capture pulses"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_rx_reset.stage1_q", "u_rx_reset.stage2_q"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-register reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+to = ["u_core_occ.*", "u_rx_occ.*"]
+reason = "power-up clear of the OCC select registers while the domain reset is low outside test mode, so a stopped scan_clk cannot hold the domain without a clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sb_dn", "sb_up"]
+reason = "sideband wires, asynchronous outside pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_fifo.u_writer.write_gray", "u_up_fifo.u_writer.write_gray"]
+reason = "Gray-coded write pointer of the crossing FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_fifo.u_writer.write_request", "u_up_fifo.u_writer.write_request", "u_dn_fifo.u_reader.read_request", "u_up_fifo.u_reader.read_request"]
+reason = "request flags of the crossing FIFO reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_occ.func_select", "u_rx_occ.func_select", "u_core_occ.scan_passed", "u_rx_occ.scan_passed"]
+gated_by = ["core_rst_n", "rx_rst_n", "test_mode"]
+reason = "OCC select handshake between scan_clk and the functional clock"
+
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "scan_out is strobed only in shift mode"
 
 # BENCHES
 [[extra_bench]]
