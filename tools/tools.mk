@@ -50,3 +50,39 @@ tools-check:
 define run_xcheck
 	XCHECK_DIR=$(abspath $(WORK))/xcheck tools/xcheck.sh
 endef
+
+# EQUIVALENCE
+# The RTL is written as a flat reference and proved against a copy of the netlist $(1). eqcheck refuses
+# paths through symbolic links and inputs in its own folder, so it runs in the real path of the build
+# folder with its inputs one level down.
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 900
+EQUIV_DIR ?= $(WORK)/equivalence
+EQUIV_CLOCKS := core_clk rx_clk scan_clk
+
+# Scan enable is held low because layout swaps and stitches the scan flops. The scan outputs are tied low
+# in the RTL and driven by the chains in layout, so they are compared in neither design.
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_REMOVED_PORTS := scan_out
+
+define check_equivalence
+	@test -s $(1) || { echo "equivalence: FAIL: no netlist $(1)"; exit 1; }
+	@work=$$(realpath -m $(EQUIV_DIR))/$(basename $(notdir $(1))); \
+	rm -rf $$work; mkdir -p $$work/inputs; \
+	start=$$(date +%s); \
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(SYNTH_LIBERTY)) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --ignore-assertions --threads $(EQUIV_THREADS) \
+	  --findings $$work/inputs/reference.findings -o $$work/inputs/reference.v $(SYNTH_RTL) \
+	  > $$work/reference.log 2>&1 \
+	  || { tail -20 $$work/reference.log; echo "equivalence: FAIL: no reference, see $$work/reference.log"; exit 1; }; \
+	python3 tools/equivalence_job.py --netlist $(1) --work $$work --top $(SYNTH_TOP) \
+	  --liberty $(SYNTH_LIBERTY) --clock $(EQUIV_CLOCKS) --constant $(EQUIV_CONSTANTS) \
+	  --remove-port $(EQUIV_REMOVED_PORTS) --stages $(abspath $(SYNTH_REPORTS))/stages \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) || exit 1; \
+	cd $$work && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	status=$$?; \
+	grep -h 'Verdict:' run.log | sed 's/^.*Verdict: //' | tail -1; \
+	echo "equivalence: $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -5 run.log; echo "equivalence: FAIL: see $$work/run.log"; exit 1; fi; \
+	echo "equivalence: pass"
+endef
