@@ -17,15 +17,15 @@ source $constraints/interface_test.sdc
 
 # FUNCTIONAL PORTS UNDER THE TESTER
 set tester_inputs [get_ports {rx_dn_lane* rx_up_lane* cfg_valid cfg_last cfg_data*}]
-set_input_delay -clock scan_clk -max 3000 $tester_inputs
-set_input_delay -clock scan_clk -min 1000 $tester_inputs
+set_input_delay {*}$scan_outside -max 3000 $tester_inputs
+set_input_delay {*}$scan_outside -min 1000 $tester_inputs
 set tester_outputs [get_ports {cfg_ready cfg_resp_valid cfg_resp_data* out_*}]
-set_output_delay -clock scan_clk -max 3000 $tester_outputs
-set_output_delay -clock scan_clk -min 0 $tester_outputs
+set_output_delay {*}$scan_outside -max 3000 $tester_outputs
+set_output_delay {*}$scan_outside -min 0 $tester_outputs
 
 # scan_en changes only while scan_clk is low, so it counts from the falling edge.
-set_input_delay -clock scan_clk -clock_fall -max 1000 [get_ports scan_en]
-set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+set_input_delay {*}$scan_outside -clock_fall -max 1000 [get_ports scan_en]
+set_input_delay {*}$scan_outside -clock_fall -min 0 [get_ports scan_en]
 
 source $constraints/asynchronous.sdc
 

@@ -31,5 +31,7 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offs
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
+# The stack's M6 pad spans the rows of cuts, and the deck allows M6 at most 640 nm tall, so two
+# rows are kept where the wide M8 strap crosses each M5 strap.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
