@@ -86,3 +86,28 @@ define check_equivalence
 	if [ $$status -ne 0 ]; then tail -5 run.log; echo "equivalence: FAIL: see $$work/run.log"; exit 1; fi; \
 	echo "equivalence: pass"
 endef
+
+# OCC TESTBENCH
+# Two capture runs and four power-up runs (random and all-ones start states), each of which must end in
+# BENCH PASS with the simulator's exit code 0.
+OCC_BENCH_FILES := tb/occ_tb.sv rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_or.sv tb/models/asap7_cells.sv
+OCC_BENCH_RUNS := \
+  "+test=capture +func_ns=0.7112 --seed 11" \
+  "+test=capture +func_ns=1.6 --seed 12" \
+  "+test=powerup +func_ns=0.7112 --seed 13 --two-state=random:13 --two-state-module occ" \
+  "+test=powerup +func_ns=1.6 --seed 14 --two-state=random:14 --two-state-module occ" \
+  "+test=powerup +func_ns=0.7112 --seed 15 --two-state=1 --two-state-module occ" \
+  "+test=powerup +func_ns=1.6 --seed 16 --two-state=1 --two-state-module occ"
+
+define run_occ_bench
+	@mkdir -p $(WORK)/occ_bench
+	@status=0; index=0; \
+	for run in $(OCC_BENCH_RUNS); do \
+	  index=$$((index + 1)); log=$(WORK)/occ_bench/run$$index.log; \
+	  $(POPPY) sim $(OCC_BENCH_FILES) --top occ_tb --threads 2 $$run > $$log 2>&1; code=$$?; \
+	  last=$$(tail -1 $$log); echo "occ_bench: $$run: $$last"; \
+	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -m3 ERROR $$log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "occ_bench: PASS"; else echo "occ_bench: BENCH FAIL"; fi; \
+	exit $$status
+endef
