@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route final gds views signoff early check_floorplan clean FORCE \
-  ci function xcheck checks clock_cts clock_final vt_share scan_flush equivalence
+  ci function xcheck occ_bench checks clock_cts clock_final vt_share scan_flush equivalence
 all: gds
 
 # INPUTS BY STAGE
@@ -111,7 +111,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-signoff: $(RESULTS)/6_final.gds views checks xcheck
+signoff: $(RESULTS)/6_final.gds views checks xcheck occ_bench
 	signoff run $(SIGNOFF_CONFIG)
 
 early: $(RESULTS)/3_place.def
@@ -146,13 +146,16 @@ $(FINAL_LAYOUT) $(FINAL_NETLIST) $(FINAL_SPEF): $(RESULTS)/6_final.def
 xcheck:
 	$(run_xcheck)
 
+occ_bench:
+	$(run_occ_bench)
+
 equivalence: $(RESULTS)/6_final.def
 	$(call check_equivalence,$(FINAL_NETLIST))
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the layout through detailed routing, the placed design held to the
 # floorplan, the early constraint check on the placed DEF and equivalence of the last netlist with the RTL.
-ci: function final check_floorplan early equivalence
+ci: function occ_bench xcheck final check_floorplan early equivalence
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def

@@ -118,20 +118,8 @@ to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "scan_out is strobed only in shift mode"
 
-# BENCHES
-[[extra_bench]]
-top = "occ_tb"
-files = ["tb/occ_tb.sv"]
-plusargs = [
-  "+test=capture +func_ns=0.7112 +seed=1",
-  "+test=capture +func_ns=1.6 +seed=2",
-  "+test=powerup +func_ns=0.7112 +verilator+rand+reset+2 +verilator+seed+3",
-  "+test=powerup +func_ns=1.6 +verilator+rand+reset+2 +verilator+seed+4",
-  "+test=powerup +func_ns=0.7112 +verilator+rand+reset+1",
-  "+test=powerup +func_ns=1.6 +verilator+rand+reset+1",
-]
-
 # FAULTS
 [[fault]]
 patch = "tests/faults/occ_scan_enable_unqualified.patch"
-fails = "bench"
+command = "make -s occ_bench BUILD=build/fault"
+says = "BENCH FAIL"
