@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off, named by the commit whose files it ran.
+Setup slack is at SS and hold at FF, in ps, as the flow reported them; the sign-off
+rows give sign-off's own figures. Area is standard-cell area without fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - GR overflow
+     - DRC
+     - Cell area
+     - Record
+   * - r01
+     - 79c9c37
+     - synthesis
+     - -68 (estimate)
+     - -3,594
+     -
+     -
+     -
+     - 11,313
+     - r01_first_synthesis.rst
+   * - r02 placement
+     - 79c9c37
+     - placement
+     - -75.4
+     - -173.4
+     - -9.3 (before repair)
+     -
+     -
+     -
+     - r02_first_layout.rst
+   * - r02 route
+     - 79c9c37
+     - GDS
+     - +30.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 14,780
+     - r02_first_layout.rst
+   * - r03
+     - 79c9c37
+     - sign-off, all three modes
+     - +29.5
+     - 0
+     - -1.4 (shift, FF)
+     -
+     - 311 (M6.W.2)
+     - 14,780
+     - r03_first_signoff.rst
