@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route final gds views signoff early check_floorplan clean FORCE \
-  ci function xcheck occ_bench checks clock_cts clock_final vt_share scan_flush equivalence
+  ci function picture xcheck occ_bench checks clock_cts clock_final vt_share scan_flush equivalence
 all: gds
 
 # INPUTS BY STAGE
@@ -163,3 +163,8 @@ check_floorplan: $(RESULTS)/3_place.def
 
 clean:
 	rm -rf $(WORK)
+
+# LAYOUT PICTURE
+# doc/images/layout.png is made here from the final GDS.
+picture: $(RESULTS)/6_final.gds
+	PICTURE_GDS=$< PICTURE_PNG=doc/images/layout.png $(PYTHON_EXE) scripts/layout_picture.py
