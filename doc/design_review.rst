@@ -24,27 +24,27 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - A configuration write or path update queued into the free slot after a packet's read is overwritten by that packet's write-back, and a configuration read misses the packet's update.
      - high
      - Updates and configuration accesses are operations of the context pipeline, ordered by the forward compare.
-     - ``context``: accesses to the HopID of a packet in flight at each slot offset, checked against the model.
+     - ``context_order``: accesses to the HopID of a packet in flight at each slot offset, checked against the model.
    * - R3
      - A clear on even slots only takes 512 cycles and, under traffic, about 4,600; packets read uncleared entries.
      - high
      - The clear writes every entry on every edge, 256 cycles, with receive data dropped and ``cfg_ready`` low.
-     - ``reset_core``: first packet after the clear, ``cfg_ready`` rise, access in its first cycle; gate simulation from random and all-ones memories.
+     - ``reset_core`` and ``context_clear``: first packet after the clear, ``cfg_ready`` rise, access in its first cycle, from random memories; sign-off's gate simulation from random and all-ones starts.
    * - R4
      - Two one-word packets delivered in adjacent cycles land on the same even slot.
      - medium
      - Two-entry header queue ahead of the context.
-     - ``context``: 8-byte packets on one path and one bank at full rate; queue assertion.
+     - ``context_order``: 8-byte packets on one path and one bank at full rate; queue assertion.
    * - R5
      - The odd-slot wait adds a cycle to trigger hits, so hits move by two cycles against the data.
      - medium
      - Context results are retimed to a fixed cycle after their header.
-     - ``triggers`` and ``workload``: hit offset from its header's output constant, receive-to-hit spread at most 1.
+     - ``triggers``, ``context_order`` and ``workload``: hit offset from its header's output constant, receive-to-hit spread at most 1.
    * - R6
      - A time-base load rebuilds stamps of words in flight with times that run backwards.
      - medium
      - The output side keeps a time copy that takes a load as many cycles later as the fixed latency.
-     - ``timebase``: load mid-traffic, every stamp against the model.
+     - ``time_load``: load mid-traffic, every stamp against the model.
    * - R7
      - Stamping the whole 128-bit state needs 64 x 128 flops a direction.
      - high
@@ -59,52 +59,52 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - Statistics polling fills the shared context queue and a path update from the parser, which cannot stall, is lost.
      - medium
      - Parser operations have their own queue in receive order and configuration accesses use only free slots, so polling can delay only itself.
-     - ``polling``: context reads back to back with path configurations at line rate.
+     - ``stats_polling``: context reads back to back with path configurations at line rate.
    * - R10
      - ``cfg_ready`` resets synchronously and accepts a beat at the first edge of a core reset.
      - high
      - ``cfg_ready`` is gated by the asynchronously asserted core reset.
-     - ``reset_cfg``: reset at each beat of a configuration packet with ``cfg_valid`` high.
+     - ``reset_core``: reset at each beat of a configuration packet with ``cfg_valid`` high.
    * - R11
      - An OCC whose scan-side select comes up set, with scan_clk stopped, never gives the domain a clock.
      - high
      - The select registers clear asynchronously to the functional selection while the domain reset is asserted with test_mode low.
-     - OCC testbench from random and all-ones starts with scan_clk stopped; gate simulation from all ones.
+     - ``make occ_bench`` from random and all-ones starts with scan_clk stopped low; ``reset_both`` from a random start with scan_clk stopped.
    * - R12
      - From a root at the south edge the insertion delay reaches 400 to 420 ps, and the two scan_clk branches are unbalanced.
      - medium
      - Core OCC at the centre of its sinks, per-segment budget (60, 70 and 240 ps), SLVT clock buffers, scan_clk branches balanced to 30 ps.
-     - Insertion and skew script on the clock-tree and routed layouts, per domain and mode.
+     - ``make clock_cts`` and ``make clock_final``, per domain, mode and corner.
    * - R13
      - Receive inputs timed from the rx_clk pin with a minimum of 0 need hold buffers that the cell table lacked.
      - low
      - Counted in the layout additions, rx tree kept short.
-     - Hold at FF on the receive inputs in the routed layout.
+     - Sign-off slack, hold at FF in every mode, on the routed layout.
    * - S1
      - scan_clk edges reach the tree after scan_en falls, while the OCC mux select is still being synchronized, and overwrite the loaded pattern. The number of swallowed shift pulses can differ between the OCCs.
      - high
      - The scan_clk branch is gated directly by scan_en in a clock gate on scan_clk, so no edge passes with scan_en low and shifting resumes with no dead cycle in both OCCs.
-     - OCC testbench counts every clock edge between load and unload.
+     - ``make occ_bench`` counts every clock edge between load and unload; its planted fault (scan_en left out of the scan gate enable) fails it.
    * - S2
      - A path-configuration update waits for a free even slot while up to eight later packets to its path read the old state.
      - high
      - Parser updates travel in the header queue in receive order. Only configuration-port accesses use leftover slots.
-     - ``context``: path configuration followed at full rate by packets on its target.
+     - ``context_order``: path configuration followed at full rate by packets on its target.
    * - S3
      - After a core reset or a bad HEC the parser has no rule for finding the next header, so a payload word can be taken as a header.
      - high
      - Hunting state: framing is accepted on a good header linked by its length to a second good header. Words meanwhile are unframed and start nothing.
-     - ``hunt``, and the reset runs.
+     - ``hunting``, and the reset runs.
    * - S4
      - With the output time copy loaded at t + L and stamps computed as copy minus L, every stamp after a load is L too low.
      - medium
      - The output copy follows the time base exactly L cycles later, values included, so no subtraction is needed.
-     - ``timebase``.
+     - ``time_load``.
    * - S5
      - A configuration packet interrupted by a core reset resumes as a new command.
      - medium
      - The controller keeps ``cfg_valid`` low from reset until ``cfg_ready`` rises and restarts with a command beat. An interrupted packet has no effect.
-     - ``reset_cfg``: reset at every beat.
+     - ``reset_core``: reset at every beat of a context write and of a register write.
    * - S6
      - An rx reset clears the write pointer before the core sees the reset flag, and the core reads a stale entry.
      - high
