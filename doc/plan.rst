@@ -43,8 +43,9 @@ Crossing FIFO (one per direction)
   Two fakeregfile_32x46 side by side form 32 entries of 92 bits: data, link kind,
   lock and deskew status. Pointers are Gray coded and cross through two-register
   synchronizers. The reader takes an entry as soon as the synchronized write pointer
-  shows it, so a word reaches the core 2 or 3 core cycles after it is written. See
-  Crossing reset for the reset handshake.
+  shows it and registers it, so a word is presented to the parser at the 4th or 5th
+  core edge after the rx_clk edge that wrote it. See Crossing reset for the reset
+  handshake.
 
 Packet parser (core_clk, one per direction)
   Frames packets on 64-bit words, checks the HEC, hunts for framing, decodes
@@ -103,14 +104,14 @@ Receive latency budget:
 
    * - Segment
      - Core cycles
-   * - lane front end and bonding, about 10 rx_clk cycles
-     - 23
+   * - lane front end and bonding, from the block's header
+     - about 11
    * - crossing, write to parser input
-     - 2 to 3
+     - 4 to 5
    * - parser to output
      - 138
-   * - total
-     - about 164, limit 200
+   * - total, as the bench measures it from the receive edge
+     - 153 to 154, limit 200
 
 Context schedule
 ----------------
@@ -162,6 +163,20 @@ its bank.
 * The SRAM read path (clock to ``rd_out``, 218 ps, 240 ps with the 10% derate for a
   typical-only view) ends at a register, and the 40-bit adders work register to
   register. No SRAM-to-SRAM path exists in one cycle.
+* Since at most one operation issues per even edge and words arrive once per 2.2497
+  cycles with at most two in adjacent cycles, every operation issues on its first or
+  second eligible even edge. Its result register is loaded 4 to 7 cycles after it
+  arrived, and a hold register with the operation's arrival tag delivers it at O0 + 8.
+
+Trigger units
+-------------
+
+Each unit keeps a short line of per-packet slots. The header condition enters at
+O0 + 3, the payload condition is settled when word j of the packet passes (or when a
+new header, an ordered set or an error word ends the chance), the state condition
+arrives with the context result, and the decision on the oldest slot is registered at
+O0 + 13, with COUNT and THRESHOLD applied into the hit register at O0 + 14. Registers
+of unit i stand at 0x0100 + 16 i, up to 0x027F for 24 units.
 
 Tagger
 ------
@@ -174,8 +189,11 @@ cycle. A word that arrives in a read cycle waits in a four-entry write queue and
 written in the next free cycle. Words arrive on at most 0.45 of the cycles, so reads
 and writes take at most 0.9 of them.
 
-At the output each word gets its arrival time from the output-side time copy (the
-time base as it stood 138 cycles earlier) and the stamp of its packet, which waits in
+At the output each word gets its arrival time from the output-side time copy and the
+stamp of its packet. The copy follows the time base 137 cycles late, values and loads
+alike, and the output register takes it once more, so a word's stamp is the time base
+of its parser cycle, 138 cycles before it leaves. No subtraction is needed, and a load
+shows in the stamps exactly from the words that arrive after it. The 16-bit stamp waits in
 a 64-entry flop FIFO from the context result to the packet's header word. At most 57
 packets of one word fit in the delay, so 64 entries suffice.
 
