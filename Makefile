@@ -12,8 +12,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route final gds views signoff early check_floorplan clean FORCE \
-  ci function picture xcheck occ_bench checks clock_cts clock_final vt_share scan_flush equivalence
+.PHONY: all synth floorplan place cts route eco final gds views signoff early check_floorplan clean FORCE \
+  ci check_flow function picture xcheck occ_bench checks clock_cts clock_final vt_share scan_flush equivalence
 all: gds
 
 # INPUTS BY STAGE
@@ -32,9 +32,13 @@ synth_INPUTS = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 synth_SETTINGS =
 floorplan_INPUTS = $(RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_CONFIG) flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-place_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl flow/place_post.tcl flow/report_timing.tcl
-cts_INPUTS = $(RESULTS)/3_place.odb $(FLOW_CONFIG) $(CONSTRAINTS) flow/cts_pre.tcl flow/cts_post.tcl flow/report_timing.tcl
+place_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_post.tcl \
+  flow/report_timing.tcl
+cts_INPUTS = $(RESULTS)/3_place.odb $(FLOW_CONFIG) $(CONSTRAINTS) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_clock.tcl \
+  flow/clock_balance.tcl flow/report_timing.tcl
 route_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl
+eco_INPUTS = $(RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(CONSTRAINTS) flow/eco.tcl flow/clock_balance.tcl \
+  flow/port_buffers.tcl flow/route.tcl flow/report_timing.tcl
 final_INPUTS = $(RESULTS)/5_route.odb $(FLOW_CONFIG)
 
 $(STAMPS)/%.sum: FORCE
@@ -46,6 +50,7 @@ $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb
 $(STAMPS)/route.sum: $(RESULTS)/4_cts.odb
+$(STAMPS)/eco.sum: $(RESULTS)/5_3_fillcell.odb
 $(STAMPS)/final.sum: $(RESULTS)/5_route.odb
 
 # SYNTHESIS
@@ -75,7 +80,8 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
@@ -88,8 +94,13 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(FLOW) do-cts
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(FLOW) do-route
+# The router's layout, filled, is 5_3_fillcell; the ECO round on it writes 5_route, which the
+# final stage reads.
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum
+	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/6_final.def: $(STAMPS)/final.sum
 	$(FLOW) do-finish
@@ -109,7 +120,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # SIGN-OFF
 # Each partial run gets its own folder, because a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff: $(RESULTS)/6_final.gds views checks xcheck occ_bench
 	signoff run $(SIGNOFF_CONFIG)
@@ -152,10 +163,16 @@ occ_bench:
 equivalence: $(RESULTS)/6_final.def
 	$(call check_equivalence,$(FINAL_NETLIST))
 
+# The final layout holds no negative slack, router violation, unplaced cell, unrouted net or missing
+# supply that signoff/pending does not list.
+check_flow: $(RESULTS)/6_final.def
+	python3 scripts/check_flow.py --def $< --finish-report $(REPORTS)/6_finish.rpt \
+	  --drc-report $(REPORTS)/5_route_drc.rpt
+
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the layout through detailed routing, the placed design held to the
 # floorplan, the early constraint check on the placed DEF and equivalence of the last netlist with the RTL.
-ci: function occ_bench xcheck final check_floorplan early equivalence
+ci: function occ_bench xcheck final check_flow check_floorplan early equivalence
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def

@@ -13,6 +13,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export MODE_SDC_FUNC = $(PROJECT_DIR)/constraints/func.sdc
 export MODE_SDC_SHIFT = $(PROJECT_DIR)/constraints/shift.sdc
+export MODE_SDC_CAPTURE = $(PROJECT_DIR)/constraints/capture.sdc
 
 # MACROS AND CORNERS
 MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_32x46
@@ -69,5 +70,6 @@ export MAX_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(HOOKS_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_post.tcl
 
-# FINISHING
-export ECO_TCL = $(HOOKS_DIR)/eco.tcl
+# ECO ON THE ROUTED LAYOUT
+# Hold is repaired in all three modes on extracted wires up to this margin, in ps.
+export ECO_HOLD_MARGIN = 5

@@ -67,31 +67,38 @@ global_connect
 detailed_placement
 puts "Clock tree: $joined macro clock pins driven from the register tree"
 
-# TIMING REPAIR AFTER THE TREE
+# SCAN CLOCK
 # The port budgets count from the mean clock arrival at the registers, which exists only now, so the
-# constraints are read again before repair.
+# constraints are read again here. The scan clock script also reads the shift mode.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(MODE_SDC_FUNC)
+source $::env(HOOKS_DIR)/scan_clock.tcl
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+
+# TIMING REPAIR AFTER THE TREE
+# In shift mode scan_clk clocks both trees through their OCCs, so paths between the domains, which
+# are false for hold in functional mode, get a hold check. Both modes are loaded, so the repair
+# holds the margin in each.
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
 # SHIFT MODE HOLD
-# In shift mode scan_clk clocks both trees through their OCCs, so paths between the domains, which
-# are false for hold in functional mode, get a hold check. They are timed at the fast corner and
-# repaired where they miss.
-read_sdc -mode shift $::env(MODE_SDC_SHIFT)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-set shift_paths [find_timing_paths -path_delay min -scene shift_fast -group_path_count 1]
-set shift_hold [expr {[llength $shift_paths] ? [get_property [lindex $shift_paths 0] slack] : "none"}]
+# find_timing_paths gives one path per path group, so the worst is taken over them.
+set shift_hold ""
+foreach path [find_timing_paths -path_delay min -scenes shift_fast -group_path_count 1] {
+  set slack [get_property $path slack]
+  if {$shift_hold eq "" || $slack < $shift_hold} { set shift_hold $slack }
+}
+if {$shift_hold eq ""} { error "no hold check in shift mode" }
 puts "Clock tree: worst hold in shift mode $shift_hold"
-if {$shift_hold ne "none" && $shift_hold < 0} {
-  repair_timing -hold -hold_margin 0
+if {$shift_hold < $::env(HOLD_SLACK_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   estimate_parasitics -placement
 }
-set_mode func
 
 report_stage_timing cts
 set clock_file $::env(REPORTS_DIR)/cts_clocks.rpt

@@ -185,3 +185,5 @@ foreach chain $chains port $port_x {
 }
 close $report
 puts "Scan stitch: [llength $chains] chains, lengths [lmap chain $chains { llength [lindex $chain 2] }]"
+
+source $::env(HOOKS_DIR)/port_buffers.tcl
