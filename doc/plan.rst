@@ -257,6 +257,13 @@ asserted with test_mode low, so a stopped scan_clk at power-up cannot leave the
 domain without a clock. The SDC selects the path of each mode by case analysis 0 on
 the enable pin of the gate that the mode does not use.
 
+In shift mode both trees form the scan_clk domain. After the tree is built, the
+scan_clk branches from the south pin to the two OCCs are rebuilt with matched
+repeaters, and a delay line between the rx OCC's scan gate and its OR cell makes up
+the 90 ps by which the rx tree is shorter than the core tree. The functional and
+capture clocks do not pass that line. The routed ECO stage trims both delay lines on
+extracted wires.
+
 core_clk and rx_clk are asynchronous. Every crossing has a set_max_delay and a hold
 false path, never a clock group.
 

@@ -58,3 +58,23 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 311 (M6.W.2)
      - 14,780
      - r03_first_signoff.rst
+   * - r04
+     - 3174776
+     - sign-off, all three modes
+     - +23.6
+     - 0
+     - -8.4 (shift, FF)
+     - 0
+     - 0
+     - 14,766
+     - r04_second_signoff.rst
+   * - r05 (scratch, slack and electrical only)
+     - 467e5d4
+     - GDS, routed ECO
+     - +42.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - about 14,800
+     - r04_second_signoff.rst
