@@ -15,27 +15,41 @@ The picture is made from the GDS by `scripts/layout_picture.py` (`make picture`)
 
 ## Status
 
-Not signed off. The first whole sign-off run (r03) ended in SIGNOFF FAIL, and each
-of its misses has a fix in progress or landed (see `runs/r03_first_signoff.rst`).
-Open items stand in `signoff/pending`.
+Not signed off. The RTL is frozen (see below). The latest whole sign-off run (r04,
+commit `3174776`) passed 19 checks. The layout faults it left, shift-mode hold and
+unbuffered test ports, are fixed by the routed ECO stage of commit `467e5d4`, which
+passed sign-off's slack and electrical checks in a scratch build (r05) but has had no
+whole sign-off run yet. Open items stand in `signoff/pending`: static IR drop 0.09
+points over its limit, mutants one short of the bar, and no recorded clean run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.7112 ns | +29.5 ps worst slack, all modes | r03 (sign-off) |
-| hold at FF | >= 0 | -1.4 ps, shift mode, one path | r03 (sign-off) |
-| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s | r03 (bench) |
-| receive-to-output latency | <= 200 cycles, spread <= 1 | 154 cycles, spread 1 | r03 (bench) |
-| insertion delay | <= 380 ps | core 326, rx 200, scan 323 ps at SS | r02 (`make clock_final`) |
-| skew per domain | <= 60 ps | core 32, rx 19, scan 32 ps at SS | r02 (`make clock_final`) |
-| scan_clk branches to the OCCs | within 30 ps | 83 ps apart at SS | r02 (`make clock_final`) |
-| SLVT share | <= 32% of cells | 3.2% | r02 (`make vt_share`) |
-| starting utilization | 62% | 62% at floorplan, 68.7% final | r02 |
-| die outline | about 1.5:1 | 271.8 x 181.2 um core | r02 |
-| synthesized cells | about 85,000 | 76,784 at TRIGGER_COUNT 24 | r01 |
-| DRC | no class beyond a stock block's | 311 M6.W.2 markers | r03 (sign-off) |
-| static IR drop | <= 3% per rail | not measured yet | r03 (power did not run) |
+| core_clk setup at SS, 5% OCV | 0.7112 ns, slack >= 0 | +42.1 ps, all modes | r05 (sign-off slack) |
+| hold at FF, every mode | >= 0 | +9.7 ps | r05 (sign-off slack) |
+| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s | fn1 (bench) |
+| receive-to-output latency | <= 200 cycles, spread <= 1 | 154 cycles, spread 1 | fn1 (bench) |
+| insertion delay, OCC included | <= 380 ps | core 307, rx 196, shift 346 ps at SS | r05 (`make clock_final`) |
+| skew per domain | <= 60 ps | core 28, rx 20, shift 36 ps at SS | r05 (`make clock_final`) |
+| scan_clk branches to the OCCs | within 30 ps | 11 ps apart at SS | r05 (`make clock_final`) |
+| SLVT share | <= 32% of cells | 4.0% | r05 (`make vt_share`) |
+| starting utilization | 62% | 62% at floorplan, 68.8% final | r05 |
+| die outline | about 1.5:1, long axis west to east | 271.7 x 180.9 um core | r04 |
+| static IR drop | <= 3% per rail | 3.09% VDD, 3.07% VSS (open) | r04 (sign-off ir) |
+| DRC | no class beyond a stock block's | none | r04 (sign-off drc) |
+| synthesized cells | about 85,000 | 76,652 at TRIGGER_COUNT 24 | r04 |
+| coverage | 90% lines and branches | passed | fn1 |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (open) | fn1 |
 
-The figures come from runs at commit `79c9c37`.
+Run records are in `runs/`. fn1 is sign-off's function checks (lock, design, bench,
+coverage, mutants, gatesim) on the RTL of `3174776`; r05 is the layout of `467e5d4`.
+
+## RTL freeze
+
+The RTL is frozen at commit `108c5c9`. Synthesis gives 76,652 cells, of which 22,850
+are registers, with 11,289 um2 of standard cells and 18,763 um2 in the 24 macros. At
+62% starting utilization that sets a core of 271.7 by 180.9 um (49,146 um2) in a die
+of 51,187 um2. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Building and testing
 
@@ -43,10 +57,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's function checks (`signoff run --only lock,design,bench,mutants`),
-the OCC testbench, the four-state reset check, the flow at full size to the final
-routed layout, the floorplan check on the placed design, `signoff run --early` on the
-placed DEF and equivalence of the final netlist with the RTL.
+It runs sign-off's function checks (`signoff run --only
+lock,design,bench,coverage,mutants`), the OCC testbench, the four-state reset check,
+the flow at full size to the final routed layout with its ECO stage, a check that the
+final layout has no negative slack, router violation, unplaced cell, unrouted net or
+missing supply that `signoff/pending` does not list, the floorplan check on the
+placed design, `signoff run --early` on the placed DEF and equivalence of the final
+netlist with the RTL.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the hand-off
 views (`make views`: LEF, Liberty, netlist, SPEF, SDC, GDS) and runs the whole
