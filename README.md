@@ -9,7 +9,7 @@ capture memory a fixed 138 core cycles after it reached the parser. It is one fl
 level in ASAP7 at 1.406 GHz, with 24 SRAM macros, in three modes: functional, scan
 shift and at-speed capture.
 
-![Layout of r02: routing layers M3 to M7 over the 24 macros](doc/images/layout.png)
+![Layout of r05 (commit 467e5d4): routing layers M3 to M7 over the 24 macros](doc/images/layout.png)
 
 The picture is made from the GDS by `scripts/layout_picture.py` (`make picture`).
 
