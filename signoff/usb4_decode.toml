@@ -123,3 +123,14 @@ reason = "scan_out is strobed only in shift mode"
 patch = "tests/faults/occ_scan_enable_unqualified.patch"
 command = "make -s occ_bench BUILD=build/fault"
 says = "BENCH FAIL"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "config_port"
+text = ["if (access_answered) begin"]
+reason = "the path context raises its answer in the cycle after it takes the access, so the port never waits a second cycle in STATE_ACCESS_WAIT"
+
+[[coverage.exclude]]
+module = "crossing_fifo_reader"
+text = ["default: begin"]
+reason = "the reader state takes only its three codes once clocked; the fourth can only be a power-up value, which no input produces"
