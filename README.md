@@ -20,14 +20,14 @@ commit `3174776`) passed 19 checks. The layout faults it left, shift-mode hold a
 unbuffered test ports, are fixed by the routed ECO stage of commit `467e5d4`, which
 passed sign-off's slack and electrical checks in a scratch build (r05) but has had no
 whole sign-off run yet. Open items stand in `signoff/pending`: static IR drop 0.09
-points over its limit, mutants one short of the bar, and no recorded clean run.
+points over its limit, and no recorded clean run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core_clk setup at SS, 5% OCV | 0.7112 ns, slack >= 0 | +42.1 ps, all modes | r05 (sign-off slack) |
 | hold at FF, every mode | >= 0 | +9.7 ps | r05 (sign-off slack) |
-| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s | fn1 (bench) |
-| receive-to-output latency | <= 200 cycles, spread <= 1 | 154 cycles, spread 1 | fn1 (bench) |
+| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s | fn2 (bench) |
+| receive-to-output latency | <= 200 cycles, spread <= 1 | 154 cycles, spread 1 | fn2 (bench) |
 | insertion delay, OCC included | <= 380 ps | core 307, rx 196, shift 346 ps at SS | r05 (`make clock_final`) |
 | skew per domain | <= 60 ps | core 28, rx 20, shift 36 ps at SS | r05 (`make clock_final`) |
 | scan_clk branches to the OCCs | within 30 ps | 11 ps apart at SS | r05 (`make clock_final`) |
@@ -37,11 +37,15 @@ points over its limit, mutants one short of the bar, and no recorded clean run.
 | static IR drop | <= 3% per rail | 3.09% VDD, 3.07% VSS (open) | r04 (sign-off ir) |
 | DRC | no class beyond a stock block's | none | r04 (sign-off drc) |
 | synthesized cells | about 85,000 | 76,652 at TRIGGER_COUNT 24 | r04 |
-| coverage | 90% lines and branches | passed | fn1 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (open) | fn1 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | fn2 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | fn2 |
 
-Run records are in `runs/`. fn1 is sign-off's function checks (lock, design, bench,
-coverage, mutants, gatesim) on the RTL of `3174776`; r05 is the layout of `467e5d4`.
+Run records are in `runs/`. fn2 is sign-off's function checks (lock, design, bench,
+coverage, mutants) at commit `91935e4`, as `make function` runs them; gate simulation
+of the synthesized netlist passed in an earlier function run on the same RTL. r05 is
+the layout of `467e5d4`. Two mutants survive (a path-configuration flag of the
+context result forced low, and the test-mode reset bypass forced to its functional
+side); both want better tests.
 
 ## RTL freeze
 
