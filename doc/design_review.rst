@@ -34,7 +34,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - Two one-word packets delivered in adjacent cycles land on the same even slot.
      - medium
      - Two-entry header queue ahead of the context.
-     - ``context_order``: 8-byte packets on one path and one bank at full rate; queue assertion.
+     - ``context_order``: 8-byte packets on one path and one bank at full rate; queue assertion. Not yet covered: with ideal clocks the crossing never delivers two words in adjacent cycles, so the bench never fills the two-entry queue.
    * - R5
      - The odd-slot wait adds a cycle to trigger hits, so hits move by two cycles against the data.
      - medium

@@ -134,3 +134,15 @@ reason = "the path context raises its answer in the cycle after it takes the acc
 module = "crossing_fifo_reader"
 text = ["default: begin"]
 reason = "the reader state takes only its three codes once clocked; the fourth can only be a power-up value, which no input produces"
+
+# MUTANTS
+# Survivors that no bench run can reach, kept as survivors rather than held out:
+# - path_context result_from_op_q without do_config_q: it changes a stamp only when a path
+#   configuration waits in the header queue behind another one right after a context
+#   access. That wait needs two words in adjacent core cycles, which the crossing gives only
+#   when a synchronizer resolves late; with ideal clocks words arrive at least two cycles apart.
+# - path_context bank_select_q enable stuck at 1: it differs in the first cycle of a reset only,
+#   and bank_hit is low from the second, far inside the specification's 8-cycle minimum.
+# - reset_sync functional stuck at 1 in the receive domain: it acts only when rx_rst_n rises in
+#   test mode, and then holds two receive-domain edges of reset that the lanes overwrite while
+#   they gain lock again.
