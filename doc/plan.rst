@@ -72,6 +72,79 @@ Sideband decoder (core_clk, one per wire), configuration port, time base
 OCCs and resets
   ``u_core_occ`` and ``u_rx_occ`` are the roots of the two trees. See Clocks.
 
+Size
+----
+
+Every unit is built at full size, with ``TRIGGER_COUNT`` at 24, the top of its range.
+Synthesis gives 76,652 cells (run r04), about 76,700 against the estimate of 85,000.
+Nothing is padded and no function is cut. The estimate was high for the lane front
+ends, the parsers and the sideband decoders, whose measured logic is a third to a
+quarter of the planned size. Each trigger unit came out at about 1,880 cells against
+2,350 planned, and the 24 units hold 59% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Planned cells each
+     - Synthesized cells
+   * - Lane front end
+     - 4
+     - 2,500
+     - 3,641
+   * - Bonding and FIFO writer
+     - 2
+     - 1,800
+     - 3,217
+   * - Crossing FIFO reader and wrapper
+     - 2
+     - 500
+     - 578
+   * - Packet parser
+     - 2
+     - 2,500
+     - 1,235
+   * - Path context
+     - 2
+     - 4,500
+     - 6,930
+   * - Trigger unit
+     - 24
+     - 2,350
+     - 45,045 (1,793 to 1,894 each)
+   * - Trigger array (broadcast and collect)
+     - 1
+     - 2,000
+     - 921
+   * - Tagger
+     - 2
+     - 6,000
+     - 11,570
+   * - Sideband decoder
+     - 2
+     - 1,200
+     - 808
+   * - Configuration port
+     - 1
+     - 2,500
+     - 1,165
+   * - Time base, OCCs and resets
+     - 1
+     - 1,000
+     - 666
+   * - Top-level glue (port and pipeline registers)
+     - 1
+     - 0
+     - 876
+   * - Total
+     -
+     -
+     - 76,652
+
+The counts are those of the synthesis report of units (``synth_units.txt`` in the
+synthesis reports). Layout adds scan, clock, hold and repair cells on top.
+
 Core pipeline
 -------------
 
