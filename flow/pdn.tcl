@@ -22,6 +22,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # MACRO GRIDS
+# The register files draw the most current for their size: 6.6 mW (9.4 mA) each on a 6.08 um
+# width. Each M5-to-M8 stack has two cuts a layer (1 x 2, bounded by the M5 width and the M6
+# pad height), about 14 ohm from M5 to M8, so at the 2.16 um pitch of the other macros their nine
+# stacks carried 1.1 mA each and dropped 16 mV, most of the 21.6 mV (3.09%) that sign-off
+# read at the register files. Halving the M5 pitch to 1.08 um gives each register file six M5
+# straps a net and eighteen stacks: 0.52 mA and 7.4 mV a stack, and about 12 mV (1.7%) from the
+# M9 straps to the macro's M4 pins. The strap width and the cut pattern stay those of the other
+# macros. See the design plan, section "Power grid".
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.408 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid regfiles -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $::env(PDN_STRAP_OFFSET)
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
+add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch 0.114
+
 # Each macro has its supply pins on M4. M5 straps over the macro reach them, and M8 straps over the
 # macro join the M5 straps to the M9 straps. The M9 pitch of 5.4 um puts straps of both nets over
 # every macro, the 6.08 um register files included. The macro placement keeps each macro grid's
