@@ -182,6 +182,7 @@ clean:
 	rm -rf $(WORK)
 
 # LAYOUT PICTURE
-# doc/images/layout.png is made here from the final GDS.
-picture: $(RESULTS)/6_final.gds
-	PICTURE_GDS=$< PICTURE_PNG=doc/images/layout.png $(PYTHON_EXE) scripts/layout_picture.py
+# doc/images/layout.png is made here from the final GDS (supply mesh) and DEF (rows and macros).
+picture: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	PICTURE_GDS=$< PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/images/layout.png \
+	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py

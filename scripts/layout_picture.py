@@ -1,38 +1,97 @@
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
-# LAYOUT
-gds = os.environ["PICTURE_GDS"]
-png = os.environ["PICTURE_PNG"]
+# INPUTS
+gds_path = os.environ["PICTURE_GDS"]
+def_path = os.environ["PICTURE_DEF"]
+lef_paths = os.environ["PICTURE_LEFS"].split()
+png_path = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
 
+# MACRO SIZES
+sizes = {}
+for lef_path in lef_paths:
+    macro = None
+    for line in open(lef_path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+# ROWS AND MACROS FROM THE DEF
+units = 1000.0
+rows = db.Region()
+macros = db.Region()
+component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+row_line = re.compile(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
+die = None
+with open(def_path) as def_file:
+    for line in def_file:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+            die = db.Box(*numbers[:4])
+        elif line.startswith("ROW"):
+            match = row_line.match(line)
+            x, y, count, _, step, _ = (int(value) for value in match.groups())
+            rows.insert(db.Box(x, y, x + count * step, y + int(0.27 * units)))
+        else:
+            match = component.match(line)
+            if match and match.group(2) in sizes:
+                x, y = int(match.group(3)), int(match.group(4))
+                macro_width, macro_height = sizes[match.group(2)]
+                if match.group(5) in ("E", "W", "FE", "FW"):
+                    macro_width, macro_height = macro_height, macro_width
+                macros.insert(db.Box(x, y, x + int(macro_width * units), y + int(macro_height * units)))
+
+# GRID FROM THE GDS
+# M8 and M9 carry only the supply mesh, so every shape on them is drawn.
+source = db.Layout()
+source.read(gds_path)
+scale = source.dbu * units
+mesh = {}
+for metal, number in (("M8", 80), ("M9", 90)):
+    index = source.find_layer(number, 0)
+    region = db.Region(source.top_cell().begin_shapes_rec(index)) if index is not None else db.Region()
+    mesh[metal] = region.transformed(db.ICplxTrans(scale))
+
+# PICTURE LAYOUT
+picture = db.Layout()
+picture.dbu = 1.0 / units
+top = picture.create_cell("picture")
+# Each layer is drawn over the ones before it.
+layers = [
+    ("rows", 1, rows - macros, 0xe8dcc0, 0xf4ecd8, 0),
+    ("macros", 2, macros, 0x606878, 0x8890a0, 0),
+    ("M8", 3, mesh["M8"], 0x3060c0, 0x3060c0, 2),
+    ("M9", 4, mesh["M9"], 0xd04040, 0xd04040, 2),
+    ("outlines", 5, macros + db.Region(die), 0x000000, 0xffffff, 1),
+]
+for name, number, region, frame, fill, dither in layers:
+    index = picture.layer(number, 0, name)
+    top.shapes(index).insert(region)
+
+# VIEW
 view = lay.LayoutView()
-view.load_layout(gds, 0)
-view.max_hier()
-
-# LAYERS
-# Routing metals M3 to M7. The M1 and M2 rails and the M8 and M9 mesh would hide the rest.
-colors = {3: 0x30c030, 4: 0xe0a000, 5: 0xd03030, 6: 0xa040c0, 7: 0x20b0b0}
-layout = view.cellview(0).layout()
-for layer_index in layout.layer_indexes():
-    info = layout.get_info(layer_index)
-    properties = lay.LayerPropertiesNode()
-    metal = {30: 3, 40: 4, 50: 5, 60: 6, 70: 7}.get(info.layer)
-    if info.datatype != 0 or metal is None:
-        continue
-    properties.source = f"{info.layer}/{info.datatype}@1"
-    color = colors[metal]
-    properties.fill_color = color
-    properties.frame_color = color
-    properties.dither_pattern = 5
-    view.insert_layer(view.end_layers(), properties)
-
-view.set_config("text-visible", "false")
-view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")
-view.zoom_fit()
-box = layout.top_cell().bbox()
-height = int(width * box.height() / box.width())
-view.save_image(png, width, height)
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.show_layout(picture, False)
+view.clear_layers()
+for name, number, region, frame, fill, dither in layers:
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.frame_color = frame
+    properties.fill_color = fill
+    properties.dither_pattern = dither
+    properties.width = 2 if name == "outlines" else 0
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_box(db.DBox(die.left / units - 2, die.bottom / units - 2, die.right / units + 2, die.top / units + 2))
+height = int(width * (die.height() + 4 * units) / (die.width() + 4 * units))
+view.save_image(png_path, width, height)
