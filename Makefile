@@ -157,7 +157,13 @@ $(FINAL_LAYOUT) $(FINAL_NETLIST) $(FINAL_SPEF): $(RESULTS)/6_final.def
 xcheck:
 	$(run_xcheck)
 
-occ_bench:
+# The OCC bench also runs the OCC cells of the final netlist, in zero delay and with the
+# routed layout's delays.
+OCC_NETLIST ?= $(FINAL_NETLIST)
+OCC_LAYOUT ?= $(FINAL_LAYOUT)
+OCC_SPEF ?= $(FINAL_SPEF)
+
+occ_bench: $(OCC_NETLIST) $(OCC_LAYOUT) $(OCC_SPEF)
 	$(run_occ_bench)
 
 equivalence: $(RESULTS)/6_final.def

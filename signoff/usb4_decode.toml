@@ -119,9 +119,18 @@ modes = ["func", "capture"]
 reason = "scan_out is strobed only in shift mode"
 
 # FAULTS
+# The OCC bench also runs the cells of the final netlist, so the faults take it and its layout
+# from the main build instead of building the flow again in their own folder.
 [[fault]]
 patch = "tests/faults/occ_scan_enable_unqualified.patch"
-command = "make -s occ_bench BUILD=build/fault"
+command = "make -s occ_bench BUILD=build/fault OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/base/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/base/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/base/6_final.spef"
+needs = ["build/usb4_decode/results/asap7/usb4_decode/base/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/base/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/base/6_final.spef"]
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/occ_third_capture_pulse.patch"
+command = "make -s occ_bench BUILD=build/fault OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/base/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/base/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/base/6_final.spef"
+needs = ["build/usb4_decode/results/asap7/usb4_decode/base/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/base/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/base/6_final.spef"]
 says = "BENCH FAIL"
 
 # COVERAGE
