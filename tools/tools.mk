@@ -88,25 +88,86 @@ define check_equivalence
 endef
 
 # OCC TESTBENCH
-# Two capture runs and four power-up runs (random and all-ones start states), each of which must end in
-# BENCH PASS with the simulator's exit code 0.
-OCC_BENCH_FILES := tb/occ_tb.sv rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_or.sv tb/models/asap7_cells.sv
-OCC_BENCH_RUNS := \
-  "+test=capture +func_ns=0.7112 --seed 11" \
-  "+test=capture +func_ns=1.6 --seed 12" \
-  "+test=powerup +func_ns=0.7112 --seed 13 --two-state=random:13 --two-state-module occ" \
-  "+test=powerup +func_ns=1.6 --seed 14 --two-state=random:14 --two-state-module occ" \
-  "+test=powerup +func_ns=0.7112 --seed 15 --two-state=1 --two-state-module occ" \
-  "+test=powerup +func_ns=1.6 --seed 16 --two-state=1 --two-state-module occ"
+# Each OCC runs in three views: RTL, its cells of the final netlist in zero delay, and the same
+# cells with the slow corner's delays of the routed layout. A run passes only with exit code 0,
+# a result row and BENCH PASS, and a view that cannot be built fails all its runs.
+OCC_BENCH_DIR = $(WORK)/occ_bench
+OCC_BENCH_RTL := rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_or.sv tb/models/asap7_cells.sv
+OCC_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+# OCC, functional clock period in ns, its clock and reset ports
+OCC_UNITS := core:0.7112:core_clk:core_rst_n rx:1.6:rx_clk:rx_rst_n
+
+# View, test, start state and seed
+OCC_CASES := \
+  "rtl capture random 11" "rtl capture ones 12" "rtl powerup random 13" "rtl powerup ones 14" \
+  "rtl sweep random 15" \
+  "gate capture random 21" "gate capture ones 22" "gate powerup random 23" "gate powerup ones 24" \
+  "gate powerup zeros 25" "gate sweep random 26" \
+  "sdf capture random 31" "sdf capture ones 32" "sdf powerup random 33" "sdf powerup ones 34" \
+  "sdf powerup zeros 35" "sdf sweep random 36"
+
+# With delays, an out edge is matched to a source edge up to 0.25 ns before it (the longest
+# path, rx scan_clk through the delay line, takes 0.20 ns at SS), and widths and spacings get
+# 20 ps for the duty cycle lost in the buffers. The shift constraints time scan_en from the
+# scan_clk fall with at most 1 ns of input delay, so the controls change 0.1 to 0.9 ns after
+# the fall, inside the timed budget.
+OCC_SDF_PLUSARGS := +delay_ns=0.25 +edge_tolerance_ns=0.02 +earliest_change_ns=0.1 +latest_change_ns=0.9
 
 define run_occ_bench
-	@mkdir -p $(WORK)/occ_bench
-	@status=0; index=0; \
-	for run in $(OCC_BENCH_RUNS); do \
-	  index=$$((index + 1)); log=$(WORK)/occ_bench/run$$index.log; \
-	  $(POPPY) sim $(OCC_BENCH_FILES) --top occ_tb --threads 2 $$run > $$log 2>&1; code=$$?; \
-	  last=$$(tail -1 $$log); echo "occ_bench: $$run: $$last"; \
-	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -m3 ERROR $$log; status=1; fi; \
+	@rm -rf $(OCC_BENCH_DIR); mkdir -p $(OCC_BENCH_DIR)
+	@OCC_SDF_LIBERTY="$(SLOW_LIBERTY)" OCC_SDF_LAYOUT=$(OCC_LAYOUT) OCC_SDF_SPEF=$(OCC_SPEF) \
+	  OCC_SDF_FILE=$(OCC_BENCH_DIR)/$(DESIGN).sdf $(LAYPNR) -exit -no_init -threads 2 scripts/occ_sdf.tcl \
+	  > $(OCC_BENCH_DIR)/sdf.log 2>&1 || { tail -5 $(OCC_BENCH_DIR)/sdf.log; echo "occ_bench: no SDF"; }
+	@for unit in $(OCC_UNITS); do \
+	  set -- $$(echo $$unit | tr : ' '); \
+	  python3 scripts/occ_netlist.py --netlist $(OCC_NETLIST) --instance u_$${1}_occ \
+	    --port $$3=func_clk --port scan_clk=scan_clk --port test_mode=test_mode --port scan_en=scan_en \
+	    --port $$4=reset_n --models $(OCC_CELL_MODELS) --output $(OCC_BENCH_DIR)/$$1.v \
+	    --cells $(OCC_BENCH_DIR)/$${1}_cells.v --list $(OCC_BENCH_DIR)/$${1}_cells.txt \
+	    $$(test -s $(OCC_BENCH_DIR)/$(DESIGN).sdf && echo --sdf $(OCC_BENCH_DIR)/$(DESIGN).sdf \
+	       --sdf-output $(OCC_BENCH_DIR)/$$1.sdf) \
+	    || echo "occ_bench: no netlist view of u_$${1}_occ"; \
+	done
+	@printf '%-4s %-8s %-7s %-6s %5s %3s %3s %6s %6s %8s %8s %8s %8s %8s %6s\n' occ view test start \
+	  reqs min max toscan tofunc sw_high sw_low high low limit errors
+	@status=0; \
+	for unit in $(OCC_UNITS); do \
+	  set -- $$(echo $$unit | tr : ' '); name=$$1; period=$$2; \
+	  for case in $(OCC_CASES); do \
+	    set -- $$case; view=$$1; test=$$2; start=$$3; seed=$$4; \
+	    log=$(OCC_BENCH_DIR)/$$name-$$view-$$test-$$start.log; \
+	    plusargs="+occ=$$name +view=$$view +test=$$test +start=$$start +func_ns=$$period +trace=1"; \
+	    case $$view:$$start in \
+	      rtl:random) options="--two-state=random:$$seed --two-state-module occ" ;; \
+	      rtl:ones) options="--two-state=1 --two-state-module occ" ;; \
+	      *:random) options="-initreg random:$$seed" ;; \
+	      *:ones) options="-initreg 1" ;; \
+	      *:zeros) options="-initreg 0" ;; \
+	    esac; \
+	    case $$view in \
+	      rtl) files="tb/occ_tb.sv $(OCC_BENCH_RTL)" ;; \
+	      gate) files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	        options="$$options -nospecify" ;; \
+	      sdf) files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	        options="$$options -sdf max:occ_tb.dut=$(OCC_BENCH_DIR)/$$name.sdf +notimingchecks"; \
+	        plusargs="$$plusargs $(OCC_SDF_PLUSARGS)" ;; \
+	    esac; \
+	    missing=; for file in $$files $$(test $$view = sdf && echo $(OCC_BENCH_DIR)/$$name.sdf); do \
+	      test -s $$file || missing="$$missing $$file"; done; \
+	    if [ -n "$$missing" ]; then \
+	      echo "$$name $$view $$test $$start: cannot run, missing$$missing"; status=1; continue; \
+	    fi; \
+	    timeout 600 $(POPPY) sim $$files --top occ_tb --threads 2 --seed $$seed $$plusargs $$options \
+	      > $$log 2>&1; code=$$?; \
+	    row=$$(sed -n 's/^occ_tb: row //p' $$log); last=$$(grep '^BENCH ' $$log | tail -1); \
+	    if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$row" ]; then \
+	      echo "$${row:-$$name $$view $$test $$start: no result, exit $$code}   FAIL"; \
+	      grep -m3 ERROR $$log; status=1; \
+	    else \
+	      echo "$$row"; \
+	    fi; \
+	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "occ_bench: PASS"; else echo "occ_bench: BENCH FAIL"; fi; \
 	exit $$status
