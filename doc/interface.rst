@@ -670,14 +670,16 @@ Test modes
      - 0
      - two full-rate pulses of ``core_clk`` and of ``rx_clk``, through each OCC
 
-The test controls change only while ``scan_clk`` is low, with ``scan_clk`` running
-for at least three cycles before and after every change. In shift mode each OCC
+The test controls change only while ``scan_clk`` is low, within 1 ns of its falling
+edge (the tester budget of the shift constraints), with ``scan_clk`` running for at
+least three cycles before and after every change. In shift mode each OCC
 passes a ``scan_clk`` edge exactly when ``scan_en`` is high. No ``scan_clk`` edge
 reaches the registers while ``scan_en`` is low. Each fall of ``scan_en`` in test mode
 is one capture request: each OCC then passes exactly two pulses of its functional
 clock, starting within eight of its functional clock cycles, and nothing else until
 ``scan_en`` rises. Switching between ``scan_clk`` and a functional clock makes no
-pulse shorter than half a period of either. In test mode the reset synchronizers are
+pulse shorter than half a period of either. The cells between the clock ports and
+the OCC output can shorten a phase by their duty-cycle distortion (up to 20 ps at SS). In test mode the reset synchronizers are
 bypassed, so each domain's reset follows its port.
 
 After power-up with ``scan_clk`` stopped low and ``test_mode`` low, each OCC passes
