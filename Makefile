@@ -109,10 +109,27 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
 
 # HAND-OFF VIEWS
-views: $(RESULTS)/views/$(DESIGN).lef
+# The views of the final layout are built here, and the LEF and Liberty are also committed under views/.
+VIEWS_DIR ?= $(RESULTS)/views
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+.PHONY: views_check views_commit
 
-$(RESULTS)/views/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views.tcl $(CONSTRAINTS)
+views: $(VIEWS_DIR)/$(DESIGN).gds
+
+# The GDS is copied last, so its date marks a complete set.
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
 	$(write_views)
+	cp $(RESULTS)/6_final.gds $@
+
+views_commit: views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# Each view is read back in a fresh session, and the Liberty is timed against the netlist and SPEF.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+FAST_LIBERTY := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBERTY))
+
+views_check: views
+	$(check_views)
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(call write_def,$<,$@)
@@ -122,7 +139,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-signoff: $(RESULTS)/6_final.gds views checks xcheck occ_bench
+signoff: $(RESULTS)/6_final.gds views views_check checks xcheck occ_bench
 	signoff run $(SIGNOFF_CONFIG)
 
 early: $(RESULTS)/3_place.def

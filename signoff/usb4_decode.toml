@@ -118,6 +118,20 @@ to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "scan_out is strobed only in shift mode"
 
+# HAND-OFF VIEWS
+# The committed LEF and Liberty are copies of the views that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/usb4_decode.lef"
+built = "build/usb4_decode/results/asap7/usb4_decode/base/views/usb4_decode.lef"
+
+[[rebuilt]]
+committed = "views/usb4_decode_slow.lib"
+built = "build/usb4_decode/results/asap7/usb4_decode/base/views/usb4_decode_slow.lib"
+
+[[rebuilt]]
+committed = "views/usb4_decode_fast.lib"
+built = "build/usb4_decode/results/asap7/usb4_decode/base/views/usb4_decode_fast.lib"
+
 # FAULTS
 # The OCC bench also runs the cells of the final netlist, so the faults take it and its layout
 # from the main build instead of building the flow again in their own folder.
