@@ -32,10 +32,51 @@ define check_floorplan
 endef
 
 # HAND-OFF VIEWS
-# One layout session a corner, each with only that corner's libraries.
+# One layout session for each corner and mode, each with only that corner's libraries. The functional
+# session of a corner writes its SPEF first, so it runs ahead of the test modes. The first line of the
+# LEF and the Liberty, which names the layout tool and its build, is dropped because both are committed.
+VIEW_SESSIONS := slow:func fast:func slow:shift slow:capture
+
 define write_views
-	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_CORNER=slow VIEW_FIRST=1
-	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEW_CORNER=fast VIEW_FIRST=0
+	@rm -rf $(VIEWS_DIR); mkdir -p $(VIEWS_DIR)
+	@for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  echo "views: $$corner corner, $$mode mode"; \
+	  $(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$${corner}_$$mode \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/7_views_$${corner}_$$mode.log; exit 1; }; \
+	done
+	@for file in $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib; do \
+	  sed -i '1{/generated-by: laypnr/d}' $$file || exit 1; \
+	done
+endef
+
+# VIEW READ-BACK
+# Each part of scripts/views_check.tcl runs in a fresh layout session: the LEF, then for each corner
+# the netlist with its SPEF and the three SDCs, then the Liberty model timed against that netlist.
+# The GDS must equal the flow's.
+VIEWS_CHECK_DIR = $(WORK)/views_check
+VIEWS_TOLERANCE_PS ?= 1.0
+
+define check_views
+	@rm -rf $(VIEWS_CHECK_DIR); mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	if cmp -s $(CHECK_VIEWS_DIR)/$(DESIGN).gds $(RESULTS)/6_final.gds; then echo "views_check: gds: pass"; \
+	else echo "views_check: gds: FAIL: $(CHECK_VIEWS_DIR)/$(DESIGN).gds differs from the final GDS"; status=1; fi; \
+	for step in lef:none netlist:slow model:slow netlist:fast model:fast; do \
+	  part=$${step%:*}; corner=$${step#*:}; log=$(VIEWS_CHECK_DIR)/$${part}_$$corner.log; \
+	  case $$corner in slow) liberty="$(SLOW_LIBERTY)" ;; fast) liberty="$(FAST_LIBERTY)" ;; *) liberty= ;; esac; \
+	  CHECK_PART=$$part CHECK_CORNER=$$corner CHECK_VIEWS=$(abspath $(CHECK_VIEWS_DIR)) CHECK_DESIGN=$(DESIGN) \
+	    CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CHECK_DEF=$(abspath $(RESULTS))/6_final.def \
+	    CHECK_LIBERTY="$$liberty" CHECK_FIGURES=$(abspath $(VIEWS_CHECK_DIR))/ports_$$corner.txt \
+	    CHECK_WORK=$(abspath $(VIEWS_CHECK_DIR)) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	    timeout 1200 $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) scripts/views_check.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^views_check: $$part: pass$$" $$log || status=1; \
+	  if grep -q '^views_check:' $$log; then grep '^views_check:' $$log | head -40; \
+	  else tail -5 $$log; echo "views_check: $$part $$corner: FAIL: no report, see $$log"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views_check: pass"; else echo "views_check: FAIL"; fi; \
+	exit $$status
 endef
 
 # TOOL PRESENCE
