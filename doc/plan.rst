@@ -357,3 +357,36 @@ cells and macros. The layout scripts find every object by query.
   stamp logic, the output registers and the configuration port.
 * Power: M1 and M2 followpins, a mesh on M8 and M9 with via stacks down to M2, and M5
   straps over each macro to reach its M4 pins. M3 to M7 carry signals.
+
+Power grid
+----------
+
+The supply pins are the M9 straps (1.2 um wide, 5.4 um pitch a net), which sign-off
+feeds as ideal sources. M8 straps of the same size cross them over each macro, and
+via stacks with two columns of cuts take the mesh down to the M1 and M2 rails. Each
+macro is reached by M5 straps (0.12 um) over its M4 pin rails, joined to the M8 straps
+by stacks of two cuts a layer, which the M5 width and the deck's 640 nm limit on the
+M6 pad allow. With sign-off's resistances (11.8, 8.2 and 8.2 ohm a cut on V5, V6 and
+V7) such a stack has 14.1 ohm from M5 to M8.
+
+We size the grid for sign-off's power figures, which are higher than the
+specification's macro assumption: in the workload each register file draws 6.6 mW
+(its view's access energy at both clocks plus the specification's 1 mW), 9.4 mA at
+0.7 V, on a 6.08 by 16.8 um footprint, the highest current density of any macro. The
+limit of 3% is 21 mV. The cell area drops at most 8 mV (1.1%), so we give the path
+from M9 to a register file's pins 2%, 14 mV, of which 9 mV for the stacks.
+
+* With the other macros' M5 pitch of 2.16 um, a register file had three M5 straps
+  and nine stacks a net. Each carried about 1.05 mA, 15 mV, and sign-off read
+  21.6 mV (3.09%) on VDD at the register files (run r04).
+* The stacks needed: 14.1 ohm x 9.4 mA / 9 mV = 15. The three M8 straps a net over
+  the macro's height are fixed by the mesh, so each register file needs five M5
+  straps a net, a pitch of at most 1.2 um on its 6.08 um width. We use 1.08 um (45
+  tracks of the 24 nm M5 grid), in a macro grid of the register files' own. The
+  other macros keep 2.16 um, since their current density is lower (5.9 mV at the
+  256x34 taggers in run r04).
+* Sign-off then read 13.2 mV (1.89%) on VDD and 13.8 mV (1.97%) on VSS, both still at
+  the register files, against 13 mV foreseen (run r06).
+
+The grid stays on M8 and M9 above the signal layers, with the M1 and M2 rails and the
+M5 straps over the macros aside, and the floorplan check holds it there.

@@ -78,3 +78,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - about 14,800
      - r04_second_signoff.rst
+   * - r06
+     - 57f90ae
+     - sign-off, all three modes
+     - +37.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 14,718
+     - r06_register_file_grid.rst
