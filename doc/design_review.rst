@@ -34,7 +34,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - Two one-word packets delivered in adjacent cycles land on the same even slot.
      - medium
      - Two-entry header queue ahead of the context.
-     - ``context_order``: 8-byte packets on one path and one bank at full rate; queue assertion. Not yet covered: with ideal clocks the crossing never delivers two words in adjacent cycles, so the bench never fills the two-entry queue.
+     - ``context_order`` (8-byte packets on one path and one bank at full rate) and ``workload``, both with ``+sync_late_seed``, where synchronizer bits resolve one edge late at random. Operations arrive one cycle apart, and the run fails unless an operation enters the header queue while another waits there. Queue overflow assertion. The queue never holds two waiting operations, because that takes three words in three consecutive cycles, which the crossing cannot deliver even with late resolution.
    * - R5
      - The odd-slot wait adds a cycle to trigger hits, so hits move by two cycles against the data.
      - medium
@@ -54,7 +54,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - A reset of one side of the crossing FIFO replays entries or lets the reader see phantom entries.
      - high
      - One reset sequence for both sides with request and acknowledge flags.
-     - ``reset_rx``, ``reset_core``, ``reset_both``: each reset alone at its minimum length, in mid-traffic and at each phase of a transfer, both from a random start.
+     - ``reset_rx``, ``reset_core``, ``reset_both``: each reset alone at its minimum length, in mid-traffic and at each phase of a transfer, both from a random start. The same three runs again with ``+sync_late_seed``, so that flags and pointer bits of the handshake resolve one edge late at random.
    * - R9
      - Statistics polling fills the shared context queue and a path update from the parser, which cannot stall, is lost.
      - medium
@@ -109,4 +109,4 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - An rx reset clears the write pointer before the core sees the reset flag, and the core reads a stale entry.
      - high
      - The writer holds its pointer until the reader acknowledges, then clears it and holds it two cycles before its flag falls.
-     - ``reset_rx`` at each phase of a transfer.
+     - ``reset_rx`` at each phase of a transfer, with synchronizers that resolve on time and with ``+sync_late_seed``.

@@ -147,6 +147,21 @@ command = "make -s occ_bench BUILD=build/fault OCC_NETLIST=build/usb4_decode/res
 needs = ["build/usb4_decode/results/asap7/usb4_decode/base/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/base/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/base/6_final.spef"]
 says = "BENCH FAIL"
 
+# LATE SYNCHRONIZER RESOLUTION
+# The same bench with the synchronizer model bound into every sync_2ff, so that each changing bit
+# can resolve one cycle late, and a monitor of the parser's header queue bound into path_context.
+# The binds reach inside the design, so these runs stand apart from the main bench.
+[[extra_bench]]
+top = "usb4_decode_tb"
+files = ["model/usb4_decode_model_pkg.sv", "tb/sync_model_pkg.sv", "tb/sync_late_resolution.sv", "tb/header_queue_monitor.sv", "tb/usb4_decode_stimulus_pkg.sv", "tb/usb4_decode_checker_pkg.sv", "tb/usb4_decode_tb.sv"]
+plusargs = [
+  "+test=workload +sync_late_seed=3 +require_queue_overlap",
+  "+test=context_order +sync_late_seed=7 +burst_rounds=24 +require_queue_overlap +require_config_due",
+  "+test=reset_core +sync_late_seed=11",
+  "+test=reset_rx +sync_late_seed=13",
+  "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3 +scan_clk_stopped +sync_late_seed=17",
+]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "config_port"
@@ -159,13 +174,20 @@ text = ["default: begin"]
 reason = "the reader state takes only its three codes once clocked; the fourth can only be a power-up value, which no input produces"
 
 # MUTANTS
-# Survivors that no bench run can reach, kept as survivors rather than held out:
-# - path_context result_from_op_q without do_config_q: it changes a stamp only when a path
-#   configuration waits in the header queue behind another one right after a context
-#   access. That wait needs two words in adjacent core cycles, which the crossing gives only
-#   when a synchronizer resolves late; with ideal clocks words arrive at least two cycles apart.
-# - path_context bank_select_q enable stuck at 1: it differs in the first cycle of a reset only,
-#   and bank_hit is low from the second, far inside the specification's 8-cycle minimum.
-# - reset_sync functional stuck at 1 in the receive domain: it acts only when rx_rst_n rises in
-#   test mode, and then holds two receive-domain edges of reset that the lanes overwrite while
-#   they gain lock again.
+# Survivors that no run of the sign-off bench can reach, kept as survivors rather than held out:
+# - path_context result_from_op_q without do_config_q: it shows only when a path configuration,
+#   with no packet since the last context access or reset, waits two cycles in the header queue
+#   and is due while only the result register holds it. That wait needs two words in adjacent
+#   core cycles, which the crossing delivers only when a synchronizer bit resolves late. The
+#   late-resolution model of the bench is bound into sync_2ff and path_context, and the mutant
+#   runs simulate a flattened design that contains neither, so their synchronizers resolve on
+#   time. Applied by hand to the RTL, the mutant fails context_order with +sync_late_seed=7
+#   +burst_rounds=24 (stamps of three path configurations wrong) and passes without the model.
+# - path_context bank_select_q enable stuck at 1: the select then loads bank_hit at the first
+#   edge of a reset, which puts one bank word into the result register and entry 0 for one
+#   cycle. bank_hit is low from the second edge, so every later reset edge writes zeros over it,
+#   long before the 8-cycle minimum of the specification ends.
+# - reset_sync functional stuck at 1 in the receive domain: it differs only in test mode, where
+#   the receive-domain reset then stays asserted for two receive-domain edges after rx_rst_n
+#   rises instead of following the port. Those edges are capture or shift pulses, whose result
+#   is seen only through the scan chains, which the RTL does not contain.
