@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff early check_floorplan clean FORCE \
-  ci check_flow function picture xcheck occ_bench checks clock_cts clock_final vt_share scan_flush equivalence
+  ci check_flow function picture xcheck occ_bench checks clock_cts clock_final vt_share scan_flush exceptions equivalence
 all: gds
 
 # INPUTS BY STAGE
@@ -158,7 +158,24 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 CHAIN_REPORT ?= $(REPORTS)/scan_chains.txt
 
-checks: clock_cts clock_final vt_share scan_flush
+checks: clock_cts clock_final vt_share scan_flush exceptions
+
+# Each exception is read back on the final netlist and SPEF: the paths it takes out must be the
+# intended ones (tests/cases/scan_chains_swapped.txt makes it fail).
+EXCEPTION_RUNS := func:slow shift:slow capture:slow capture:fast
+exceptions: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(WORK)/exceptions
+	@for run in $(EXCEPTION_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
+	    CHECK_CHAINS=$(CHAIN_REPORT) sta -no_init -threads 1 -exit scripts/exception_paths.tcl \
+	    > $(WORK)/exceptions/$${mode}_$${corner}.log 2>&1 & \
+	done; wait
+	@for run in $(EXCEPTION_RUNS); do \
+	  log=$(WORK)/exceptions/$$(echo $$run | tr : _).log; \
+	  grep -q "exception_paths: done" $$log || { tail -20 $$log; echo "exceptions: $$run FAIL"; exit 1; }; \
+	  echo "exceptions: $$run pass"; \
+	done
 
 clock_cts: $(CTS_LAYOUT)
 	$(call clock_report,$(CTS_LAYOUT),)
