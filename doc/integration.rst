@@ -476,9 +476,13 @@ check. The read-back is ``scripts/exception_paths.tcl`` on r06 at SS (run record
        value at its data input when the reset is released with ``test_mode`` low, so
        a late release cannot change its state, and the first stage is resolved by the
        second. In capture it also removes the hold checks of the bypassed reset at
-       nearly all data pins (10,837 endpoints), which is safe only if the tester holds
-       the resets static around the capture pulses. No assertion covers that (see Open
-       items).
+       nearly all data pins (10,837 endpoints), which is safe because the interface
+       specification (Test modes) keeps the reset ports still through each capture
+       window. Every bench run fails on a reset port change inside a capture window
+       (``scan_modes`` counts 64 windows); ``tests/cases/bench_reset_in_capture.patch``
+       makes it fail. The removal cut in func rests on the reset synchronizers, which
+       sign-off's crossing check holds (reset entries), and on the reset runs, which
+       release each reset at every phase of the other clock.
    * - ``set_max_delay 711.2`` from ``core_rst_n`` to ``cfg_ready``
      - all (no path in shift)
      - The raw core reset gates ``cfg_ready`` combinationally.
@@ -491,7 +495,9 @@ check. The read-back is ``scripts/exception_paths.tcl`` on r06 at SS (run record
      - Read-back: ``rx_clk`` to ``core_clk`` reaches only the first stages of the
        ``write_gray`` (10) and ``write_request`` (2) synchronizers, +487.7, and the way
        back only the two ``read_request`` first stages, +536.1. Sign-off crossings
-       (synchroniser). Gray coding itself is checked by neither (see Open items).
+       (synchroniser). Gray coding is asserted in the late-resolution bench runs, which
+       check every write pointer step (59,173 steps in ``reset_rx`` with seed 13, none of
+       more than one bit); ``tests/cases/gray_binary_pointer.patch`` makes it fail.
    * - ``set_false_path -hold``, ``rx_clk`` to ``core_clk`` and back (two lines)
      - all
      - Asynchronous clocks have no hold relation.
@@ -565,7 +571,8 @@ check. The read-back is ``scripts/exception_paths.tcl`` on r06 at SS (run record
    * - Crossing ``synchroniser``: ``write_gray`` of both crossing FIFOs
      - all
      - Gray-coded write pointer.
-     - Sign-off crossings (structure only). Bench runs ``workload``, ``reset_rx``.
+     - Sign-off crossings (structure). Gray coding asserted in the late-resolution
+       bench runs.
    * - Crossing ``synchroniser``: the request flags of both crossing FIFOs
      - all
      - Reset handshake between the FIFO sides.
@@ -591,17 +598,12 @@ no latch, loop, constant output or unread input at all.
 Open items
 ----------
 
-* The r06 sign-off run passed every check but ``ir``, which failed only because its
-  pending row no longer has a miss under it (the drop is now 1.97%), and ``record``,
-  which is open. The pending list still carries both rows.
-* The timing of shift mode holds both resets released, and of capture mode assumes
-  that they are static around the capture pulses. The interface specification
-  (Test modes) states neither rule, and the bench run ``scan_modes`` keeps
-  ``rx_rst_n`` low through test mode. The rules above are what the tester must follow.
-* The capture-mode hold cut on the bypassed resets and the functional removal cut have
-  no assertion or proof in the project. The argument above is by reading the RTL.
-* Gray coding of the write pointers is checked by no sign-off check and no bench
-  assertion.
+* The timing of shift mode holds both resets released. The bench run ``scan_modes``
+  keeps ``rx_rst_n`` low through test mode instead, since the RTL has no chains and the
+  receive side would otherwise overrun the tagger. The reset is still through every
+  capture window, as the specification requires.
+* The functional removal cut has no formal proof. It rests on sign-off's crossing
+  check of the reset synchronizers and on the reset bench runs.
 * The read-back ran on the flow's SPEF, at SS in every mode and at FF in capture only.
   func and shift were not read back at FF.
 

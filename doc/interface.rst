@@ -680,7 +680,9 @@ clock, starting within eight of its functional clock cycles, and nothing else un
 ``scan_en`` rises. Switching between ``scan_clk`` and a functional clock makes no
 pulse shorter than half a period of either. The cells between the clock ports and
 the OCC output can shorten a phase by their duty-cycle distortion (up to 20 ps at SS). In test mode the reset synchronizers are
-bypassed, so each domain's reset follows its port.
+bypassed, so each domain's reset follows its port. The reset ports stay still from each fall of
+``scan_en`` in test mode to its next rise (the capture window), and for a scan test
+both are held high while the chains shift.
 
 After power-up with ``scan_clk`` stopped low and ``test_mode`` low, each OCC passes
 its functional clock once its domain's reset has been asserted. A ``scan_clk`` stopped

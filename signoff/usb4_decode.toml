@@ -149,11 +149,12 @@ says = "BENCH FAIL"
 
 # LATE SYNCHRONIZER RESOLUTION
 # The same bench with the synchronizer model bound into every sync_2ff, so that each changing bit
-# can resolve one cycle late, and a monitor of the parser's header queue bound into path_context.
+# can resolve one cycle late, a monitor of the parser's header queue bound into path_context and a
+# check of the crossing FIFO write pointers' Gray code bound into crossing_fifo_writer.
 # The binds reach inside the design, so these runs stand apart from the main bench.
 [[extra_bench]]
 top = "usb4_decode_tb"
-files = ["model/usb4_decode_model_pkg.sv", "tb/sync_model_pkg.sv", "tb/sync_late_resolution.sv", "tb/header_queue_monitor.sv", "tb/usb4_decode_stimulus_pkg.sv", "tb/usb4_decode_checker_pkg.sv", "tb/usb4_decode_tb.sv"]
+files = ["model/usb4_decode_model_pkg.sv", "tb/sync_model_pkg.sv", "tb/sync_late_resolution.sv", "tb/header_queue_monitor.sv", "tb/gray_pointer_monitor.sv", "tb/usb4_decode_stimulus_pkg.sv", "tb/usb4_decode_checker_pkg.sv", "tb/usb4_decode_tb.sv"]
 plusargs = [
   "+test=workload +sync_late_seed=3 +require_queue_overlap",
   "+test=context_order +sync_late_seed=7 +burst_rounds=24 +require_queue_overlap +require_config_due",
