@@ -88,3 +88,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,718
      - r06_register_file_grid.rst
+   * - r07
+     - 8d9b05e
+     - ``make signoff``, clean clone, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 14,718
+     - r07_clean_signoff.rst

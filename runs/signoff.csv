@@ -1,0 +1,18 @@
+name,figure,value
+usb4_decode,bench_cycles,19872
+usb4_decode,bench_latency_max_cycles,154
+usb4_decode,bench_latency_spread_cycles,1
+usb4_decode,bench_sustained_gbps,40
+usb4_decode,cell_area_um2,14717.8
+usb4_decode,core_area_um2,49145.8
+usb4_decode,die_area_um2,51187.2
+usb4_decode,excepted_endpoints,22054
+usb4_decode,exceptions,30
+usb4_decode,hold_slack_ns,0.007099
+usb4_decode,max_delays_ns,12.7112
+usb4_decode,period_ns,0.7112
+usb4_decode,power_mw,247.632
+usb4_decode,setup_slack_ns,0.037774
+usb4_decode,synth_cells,76628
+usb4_decode,timed_endpoints,167096
+usb4_decode,wire_length_um,956017
