@@ -9,43 +9,94 @@ capture memory a fixed 138 core cycles after it reached the parser. It is one fl
 level in ASAP7 at 1.406 GHz, with 24 SRAM macros, in three modes: functional, scan
 shift and at-speed capture.
 
-![Layout of r05 (commit 467e5d4): routing layers M3 to M7 over the 24 macros](doc/images/layout.png)
+![Layout of r07 (commit 8d9b05e): standard-cell rows, the 24 macros outlined, M8 straps (blue) and M9 straps (red)](doc/images/layout.png)
 
-The picture is made from the GDS by `scripts/layout_picture.py` (`make picture`).
+Layout of run r07, commit `8d9b05e`: standard-cell rows in beige, the 24 macros in
+grey, the M8 supply straps in blue and the M9 supply straps in red. Signal routing is
+left out. The picture is made from the final GDS and DEF by
+`scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-Not signed off. The RTL is frozen (see below). The latest whole sign-off run (r04,
-commit `3174776`) passed 19 checks. The layout faults it left, shift-mode hold and
-unbuffered test ports, are fixed by the routed ECO stage of commit `467e5d4`, which
-passed sign-off's slack and electrical checks in a scratch build (r05) but has had no
-whole sign-off run yet. Open items stand in `signoff/pending`: static IR drop 0.09
-points over its limit, and no recorded clean run.
+Signed off. `make signoff` from a clean clone of commit `8d9b05e`, with an empty
+build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
+that run passed (run r07, recorded in `runs/signoff.csv`). `signoff/pending` is empty.
+The RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.7112 ns, slack >= 0 | +42.1 ps, all modes | r05 (sign-off slack) |
-| hold at FF, every mode | >= 0 | +9.7 ps | r05 (sign-off slack) |
-| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s | fn2 (bench) |
-| receive-to-output latency | <= 200 cycles, spread <= 1 | 154 cycles, spread 1 | fn2 (bench) |
-| insertion delay, OCC included | <= 380 ps | core 307, rx 196, shift 346 ps at SS | r05 (`make clock_final`) |
-| skew per domain | <= 60 ps | core 28, rx 20, shift 36 ps at SS | r05 (`make clock_final`) |
-| scan_clk branches to the OCCs | within 30 ps | 11 ps apart at SS | r05 (`make clock_final`) |
-| SLVT share | <= 32% of cells | 4.0% | r05 (`make vt_share`) |
-| starting utilization | 62% | 62% at floorplan, 68.8% final | r05 |
-| die outline | about 1.5:1, long axis west to east | 271.7 x 180.9 um core | r04 |
-| static IR drop | <= 3% per rail | 3.09% VDD, 3.07% VSS (open) | r04 (sign-off ir) |
-| DRC | no class beyond a stock block's | none | r04 (sign-off drc) |
-| synthesized cells | about 85,000 | 76,652 at TRIGGER_COUNT 24 | r04 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | fn2 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | fn2 |
+| core_clk setup at SS, 5% OCV | 0.7112 ns, slack >= 0 | +37.8 ps (func, capture), +405 ps (shift) | r07 (sign-off slack) |
+| hold at FF, every mode | >= 0 | +7.1 ps | r07 (sign-off slack) |
+| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s | r07 (sign-off bench) |
+| receive-to-output latency | <= 200 cycles, spread <= 1 | 154 cycles, spread 1 | r07 (sign-off bench) |
+| insertion delay, OCC included | <= 380 ps | core 296.7, rx 182.4, shift 338.8 ps at SS | r07 (`make clock_final`) |
+| skew per domain | <= 60 ps | core 25.1, rx 22.5, shift 44.0 ps at SS | r07 (`make clock_final`) |
+| scan_clk branches to the OCCs | within 30 ps | 10.4 ps apart at SS | r07 (`make clock_final`) |
+| SLVT share | <= 32% of cells | 3.7% | r07 (`make vt_share`) |
+| starting utilization | 62% | 62% at floorplan, 68.8% final | r07 |
+| die outline | about 1.5:1, long axis west to east, at most 51,200 um2 | 276.0 x 185.5 um die, 51,187 um2 | r07 (sign-off goals) |
+| static IR drop | <= 3% per rail | 1.89% VDD, 1.97% VSS | r07 (sign-off ir) |
+| DRC | no class beyond a stock block's | none | r07 (sign-off drc) |
+| synthesized cells | about 85,000 | 76,652 at TRIGGER_COUNT 24 | r07 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | r07 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | r07 |
+| OCC pulses and switching | two pulses a capture request, no phase under half a period at a switch | two pulses in every request; shortest phase at a switch 0.3637 ns core, 0.8066 ns rx with SS delays | `make occ_bench`, passed in r07 (widths: runs/occ_bench.rst) |
 
-Run records are in `runs/`. fn2 is sign-off's function checks (lock, design, bench,
-coverage, mutants) at commit `91935e4`, as `make function` runs them; gate simulation
-of the synthesized netlist passed in an earlier function run on the same RTL. r05 is
-the layout of `467e5d4`. Two mutants survive (a path-configuration flag of the
-context result forced low, and the test-mode reset bypass forced to its functional
-side); both want better tests.
+r07 is `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit `8d9b05e`
+with an empty build folder: the flow, the hand-off views and their read-back, the
+project's own checks and the whole sign-off. Its figures are in `runs/signoff.csv`
+and `runs/r07_clean_signoff.rst`. Figures that rest on the typical-only SRAM timing
+views (the hold paths into the macros and the macro powers) are estimates.
+
+Weaknesses that stay listed:
+
+* Three mutants survive: the path-configuration flag of the context result forced low
+  (killed only by the late-resolution bench runs, which mutant runs do not bind), the
+  bank select enable stuck at 1 (its effect is overwritten inside the minimum reset),
+  and the test-mode reset bypass forced to its functional side (visible only through
+  scan chains, which the RTL lacks). The reasons stand in `signoff/usb4_decode.toml`.
+* The late-resolution model of the synchronizers widens the window in which a bit can
+  resolve late to 0.35 ns, wider than a real first stage, so that words reach the
+  parser in adjacent cycles. With a window of a whole core period the latency spread
+  reaches two cycles.
+* The OCC bench runs the OCC cells of the final netlist with delays at SS only, with
+  no metastability model.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its RTL, constraints, flow, benches,
+checks and sign-off configuration are those of commit `8d9b05e`, on which run r07 ran;
+the commits after it add only run records, the recorded figures and documentation.
+
+* It rests on r07: `make signoff SIGNOFF_ARGS=--record` in a clean clone, as a new user
+  would run it, with SIGNOFF PASS and every project check passing. The figures in the
+  table above were read from that run's report and its check logs, and
+  `runs/r07_clean_signoff.rst` keeps the report lines.
+* Items in `signoff/pending`: none.
+* Weaknesses that stay listed are those under Status.
+
+## Hand-off views
+
+`make views` writes every view from the final layout into
+`build/usb4_decode/results/asap7/usb4_decode/base/views/`, each corner and mode in a
+session of its own, and `make views_check` reads each back in a fresh session. The LEF
+and the two Liberty files are also committed under `views/` (generated by `make views`
+and copied by `make views_commit`), and sign-off holds them equal to the rebuilt ones.
+
+| View | Corner and mode | Rebuilt by |
+|---|---|---|
+| `usb4_decode.gds` | final GDS | `make views` |
+| `usb4_decode.lef` | abstract, pins and obstructions | `make views` (committed in `views/`) |
+| `usb4_decode_slow.lib` | SS, functional | `make views` (committed in `views/`) |
+| `usb4_decode_fast.lib` | FF, functional | `make views` (committed in `views/`) |
+| `usb4_decode.v` | final netlist | `make views` |
+| `usb4_decode_slow.spef`, `usb4_decode_fast.spef` | SS, FF | `make views` |
+| `usb4_decode_func.sdc`, `_shift.sdc`, `_capture.sdc` | one mode each, no port drivers | `make views` |
+
+The routed database, GDS, netlist and SPEF are built by make and never committed. The
+integration notes (doc/integration.rst) give pin sides, port budgets, clock insertion by
+mode and corner, the OCC test protocol, resets, scan chains, power and every timing
+exception with its check.
 
 ## RTL freeze
 
@@ -70,9 +121,12 @@ placed design, `signoff run --early` on the placed DEF and equivalence of the fi
 netlist with the RTL.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the hand-off
-views (`make views`: LEF, Liberty, netlist, SPEF, SDC, GDS) and runs the whole
-sign-off and the project's own checks (`make checks`: insertion and skew by mode and
-corner, SLVT share, scan flush). Build results go to `build/`, which may be a link to
+views and reads them back (`make views`, `make views_check`), runs the project's own
+checks (`make checks`: insertion and skew by mode and corner, SLVT share, scan flush of
+every chain, and the read-back of every timing exception on the final netlist), the
+four-state reset check and the OCC testbench, then the whole sign-off. With
+`SIGNOFF_ARGS=--record` it writes the run's figures to `runs/signoff.csv`. It takes
+about 70 minutes and up to 36 GB. Build results go to `build/`, which may be a link to
 a cache folder.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
@@ -92,4 +146,5 @@ and the steps they run.
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | design plan, interface specification, design review, integration notes |
 | `runs/` | run table and run records |
+| `views/` | the committed LEF and Liberty of the block (generated) |
 | `tools/` | everything that names the team's tools |
