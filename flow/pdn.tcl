@@ -26,9 +26,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # width. Each M5-to-M8 stack has two cuts a layer (1 x 2, bounded by the M5 width and the M6
 # pad height), about 14 ohm from M5 to M8, so at the 2.16 um pitch of the other macros their nine
 # stacks carried 1.1 mA each and dropped 16 mV, most of the 21.6 mV (3.09%) that sign-off
-# read at the register files. Halving the M5 pitch to 1.08 um gives each register file six M5
-# straps a net and eighteen stacks: 0.52 mA and 7.4 mV a stack, and about 12 mV (1.7%) from the
-# M9 straps to the macro's M4 pins. The strap width and the cut pattern stay those of the other
+# read at the register files. Halving the M5 pitch to 1.08 um gives each register file five VDD
+# and six VSS straps, fifteen and eighteen stacks: at most 0.63 mA and 8.9 mV a stack, and about
+# 13 mV (1.9%) from the M9 straps to the macro's M4 pins. The strap width and the cut pattern stay those of the other
 # macros. See the design plan, section "Power grid".
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
   -halo {1.0 1.0 1.0 1.0}
