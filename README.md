@@ -66,7 +66,7 @@ Weaknesses that stay listed:
 
 Release 1.0 is the commit that adds this section. Its RTL, constraints, flow, benches,
 checks and sign-off configuration are those of commit `8d9b05e`, on which run r07 ran;
-the commits after it add only run records, the recorded figures and documentation.
+the commits after it add only run records, the recorded figures, documentation and a corrected comment in the grid script.
 
 * It rests on r07: `make signoff SIGNOFF_ARGS=--record` in a clean clone, as a new user
   would run it, with SIGNOFF PASS and every project check passing. The figures in the
