@@ -89,3 +89,13 @@ Figures
 The worst paths are those of r06 (same layout), listed in its record. The hold margin
 of +7.1 ps ends at an SRAM pin, whose timing view is typical only, so it is an
 estimate.
+
+Release bars
+------------
+
+The same clone and build then ran ``signoff run signoff/usb4_decode.toml --release``
+(22:19 UTC), which applies the release bars and compares the figures with the recorded
+``runs/signoff.csv``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS usb4_decode: 31 passed; not applicable: frozen, antenna, levels

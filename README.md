@@ -72,6 +72,8 @@ the commits after it add only run records, the recorded figures, documentation a
   would run it, with SIGNOFF PASS and every project check passing. The figures in the
   table above were read from that run's report and its check logs, and
   `runs/r07_clean_signoff.rst` keeps the report lines.
+* The release bars (`signoff run --release` on the same clone and build) also gave
+  SIGNOFF PASS, with the figures within the bounds of `runs/signoff.csv`.
 * Items in `signoff/pending`: none.
 * Weaknesses that stay listed are those under Status.
 
