@@ -129,9 +129,10 @@ define check_equivalence
 endef
 
 # OCC TESTBENCH
-# Each OCC runs in three views: RTL, its cells of the final netlist in zero delay, and the same
-# cells with the slow corner's delays of the routed layout. A run passes only with exit code 0,
-# a result row and BENCH PASS, and a view that cannot be built fails all its runs.
+# Each OCC runs in four views: RTL, its cells of the final netlist in zero delay, and the same
+# cells with the slow (sdf) and the fast (sdf_fast) corner's delays of the routed layout. A run
+# passes only with exit code 0, a result row and BENCH PASS, and a view that cannot be built
+# fails all its runs.
 OCC_BENCH_DIR = $(WORK)/occ_bench
 OCC_BENCH_RTL := rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_or.sv tb/models/asap7_cells.sv
 OCC_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -146,7 +147,9 @@ OCC_CASES := \
   "gate capture random 21" "gate capture ones 22" "gate powerup random 23" "gate powerup ones 24" \
   "gate powerup zeros 25" "gate sweep random 26" \
   "sdf capture random 31" "sdf capture ones 32" "sdf powerup random 33" "sdf powerup ones 34" \
-  "sdf powerup zeros 35" "sdf sweep random 36"
+  "sdf powerup zeros 35" "sdf sweep random 36" \
+  "sdf_fast capture random 41" "sdf_fast capture ones 42" "sdf_fast powerup random 43" \
+  "sdf_fast powerup ones 44" "sdf_fast powerup zeros 45" "sdf_fast sweep random 46"
 
 # With delays, an out edge is matched to a source edge up to 0.25 ns before it (the longest
 # path, rx scan_clk through the delay line, takes 0.20 ns at SS), and widths and spacings get
@@ -155,20 +158,32 @@ OCC_CASES := \
 # the fall, inside the timed budget.
 OCC_SDF_PLUSARGS := +delay_ns=0.25 +edge_tolerance_ns=0.02 +earliest_change_ns=0.1 +latest_change_ns=0.9
 
+# The fast view takes the minimum of each FF delay, the fastest case. Its longest path, again rx
+# scan_clk through the delay line, takes 0.124 ns, so edges are matched up to 0.16 ns back, and
+# the buffers lose 3.2 ps of duty cycle, so widths get 10 ps. Both keep the margins of the slow
+# view. The input delays of scan_en do not change with the corner, nor does the control window.
+OCC_SDF_FAST_PLUSARGS := +delay_ns=0.16 +edge_tolerance_ns=0.01 +earliest_change_ns=0.1 +latest_change_ns=0.9
+
 define run_occ_bench
 	@rm -rf $(OCC_BENCH_DIR); mkdir -p $(OCC_BENCH_DIR)
-	@OCC_SDF_LIBERTY="$(SLOW_LIBERTY)" OCC_SDF_LAYOUT=$(OCC_LAYOUT) OCC_SDF_SPEF=$(OCC_SPEF) \
-	  OCC_SDF_FILE=$(OCC_BENCH_DIR)/$(DESIGN).sdf $(LAYPNR) -exit -no_init -threads 2 scripts/occ_sdf.tcl \
-	  > $(OCC_BENCH_DIR)/sdf.log 2>&1 || { tail -5 $(OCC_BENCH_DIR)/sdf.log; echo "occ_bench: no SDF"; }
+	@for corner in slow fast; do \
+	  case $$corner in slow) liberty="$(SLOW_LIBERTY)" ;; fast) liberty="$(FAST_LIBERTY)" ;; esac; \
+	  OCC_SDF_LIBERTY="$$liberty" OCC_SDF_LAYOUT=$(OCC_LAYOUT) OCC_SDF_SPEF=$(OCC_SPEF) \
+	    OCC_SDF_FILE=$(OCC_BENCH_DIR)/$(DESIGN)_$$corner.sdf $(LAYPNR) -exit -no_init -threads 2 scripts/occ_sdf.tcl \
+	    > $(OCC_BENCH_DIR)/sdf_$$corner.log 2>&1 \
+	    || { tail -5 $(OCC_BENCH_DIR)/sdf_$$corner.log; echo "occ_bench: no $$corner SDF"; }; \
+	done
 	@for unit in $(OCC_UNITS); do \
 	  set -- $$(echo $$unit | tr : ' '); \
-	  python3 scripts/occ_netlist.py --netlist $(OCC_NETLIST) --instance u_$${1}_occ \
-	    --port $$3=func_clk --port scan_clk=scan_clk --port test_mode=test_mode --port scan_en=scan_en \
-	    --port $$4=reset_n --models $(OCC_CELL_MODELS) --output $(OCC_BENCH_DIR)/$$1.v \
-	    --cells $(OCC_BENCH_DIR)/$${1}_cells.v --list $(OCC_BENCH_DIR)/$${1}_cells.txt \
-	    $$(test -s $(OCC_BENCH_DIR)/$(DESIGN).sdf && echo --sdf $(OCC_BENCH_DIR)/$(DESIGN).sdf \
-	       --sdf-output $(OCC_BENCH_DIR)/$$1.sdf) \
-	    || echo "occ_bench: no netlist view of u_$${1}_occ"; \
+	  for corner in slow fast; do \
+	    python3 scripts/occ_netlist.py --netlist $(OCC_NETLIST) --instance u_$${1}_occ \
+	      --port $$3=func_clk --port scan_clk=scan_clk --port test_mode=test_mode --port scan_en=scan_en \
+	      --port $$4=reset_n --models $(OCC_CELL_MODELS) --output $(OCC_BENCH_DIR)/$$1.v \
+	      --cells $(OCC_BENCH_DIR)/$${1}_cells.v --list $(OCC_BENCH_DIR)/$${1}_cells.txt \
+	      $$(test -s $(OCC_BENCH_DIR)/$(DESIGN)_$$corner.sdf && echo --sdf $(OCC_BENCH_DIR)/$(DESIGN)_$$corner.sdf \
+	         --sdf-output $(OCC_BENCH_DIR)/$${1}_$$corner.sdf) \
+	      || echo "occ_bench: no netlist view of u_$${1}_occ"; \
+	  done; \
 	done
 	@printf '%-4s %-8s %-7s %-6s %5s %3s %3s %6s %6s %8s %8s %8s %8s %8s %6s\n' occ view test start \
 	  reqs min max toscan tofunc sw_high sw_low high low limit errors
@@ -186,15 +201,20 @@ define run_occ_bench
 	      *:ones) options="-initreg 1" ;; \
 	      *:zeros) options="-initreg 0" ;; \
 	    esac; \
-	    case $$view in \
+	    sdf=; case $$view in \
 	      rtl) files="tb/occ_tb.sv $(OCC_BENCH_RTL)" ;; \
 	      gate) files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
 	        options="$$options -nospecify" ;; \
-	      sdf) files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
-	        options="$$options -sdf max:occ_tb.dut=$(OCC_BENCH_DIR)/$$name.sdf +notimingchecks"; \
+	      sdf) sdf=$(OCC_BENCH_DIR)/$${name}_slow.sdf; \
+	        files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	        options="$$options -sdf max:occ_tb.dut=$$sdf +notimingchecks"; \
 	        plusargs="$$plusargs $(OCC_SDF_PLUSARGS)" ;; \
+	      sdf_fast) sdf=$(OCC_BENCH_DIR)/$${name}_fast.sdf; \
+	        files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	        options="$$options -sdf min:occ_tb.dut=$$sdf +notimingchecks"; \
+	        plusargs="$$plusargs $(OCC_SDF_FAST_PLUSARGS)" ;; \
 	    esac; \
-	    missing=; for file in $$files $$(test $$view = sdf && echo $(OCC_BENCH_DIR)/$$name.sdf); do \
+	    missing=; for file in $$files $$sdf; do \
 	      test -s $$file || missing="$$missing $$file"; done; \
 	    if [ -n "$$missing" ]; then \
 	      echo "$$name $$view $$test $$start: cannot run, missing$$missing"; status=1; continue; \
