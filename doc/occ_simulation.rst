@@ -7,7 +7,7 @@ functional gate is open. In shift mode only the scan gate is open, and scan_en
 enables it directly. Each fall of scan_en in test mode opens the functional gate for
 exactly two cycles. The testbench ``tb/occ_tb.sv`` drives one OCC at a time with both
 clocks and the test controls, and judges every edge at ``clk_out``. ``make
-occ_bench`` runs it on both OCCs in three views and prints one row a run and a single
+occ_bench`` runs it on both OCCs in four views and prints one row a run and a single
 verdict line.
 
 Checks
@@ -72,6 +72,9 @@ Views
    * - sdf
      - the same cells with slow-corner delays (SS, 0.63 V, 100 C) written from the
        routed layout and its extracted parasitics, timing checks off
+   * - sdf_fast
+     - the same cells with fast-corner delays (FF, 0.77 V, 0 C) from the same layout
+       and parasitics, taking the minimum of each delay, timing checks off
 
 The netlist views cut every cell of the OCC instance out of the flat final netlist,
 with the buffers between its cells (the rx scan_clk delay line among them) and the
@@ -82,8 +85,43 @@ models of its RVT cells only, and the bench renames a run-time copy for the LVT 
 SLVT cells of the netlist.
 
 The routed layout times scan_en from the scan_clk fall with at most 1 ns of input
-delay (shift constraints). The sdf view therefore changes the controls 0.1 to 0.9 ns
-after the fall, where the other views use 0.5 to 4.5 ns.
+delay (shift constraints). The delayed views therefore change the controls 0.1 to
+0.9 ns after the fall, where the other views use 0.5 to 4.5 ns. The input delay is the
+tester's and does not change with the corner, so both delayed views use the same window.
+
+Tolerances of the delayed views
+-------------------------------
+
+With delays, each clk_out edge is matched to a source edge that lies no more than a
+matching bound before it, and every width and spacing check allows a tolerance for the
+duty cycle that the buffers lose. Both are taken from the longest path and the duty-cycle
+loss of each corner, with about the same margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Longest delay to clk_out
+     - Matching bound
+     - Duty-cycle loss
+     - Width tolerance
+   * - sdf
+     - 0.196 ns
+     - 0.25 ns
+     - 8.1 ps
+     - 20 ps
+   * - sdf_fast
+     - 0.124 ns
+     - 0.16 ns
+     - 3.2 ps
+     - 10 ps
+
+The longest delay at both corners is that of rx scan_clk through the delay line, and
+the duty-cycle loss is largest on core. The tighter tolerance matters at FF, where a
+glitch at a clock switch shows first, because the slow view's 20 ps would let a phase
+shortened by up to 20 ps pass. A bound below the longest delay fails at once (0.11 ns leaves the rx
+shift edges unmatched), as does a tolerance below the loss (2 ps fails the core low
+phase of 0.3524 ns).
 
 One capture request
 -------------------
@@ -132,15 +170,21 @@ First capture request of the sweep on each OCC. Times are from the fall of scan_
 
 In the sdf view the pulses follow their func_clk rise by 93 ps on core and 47 ps on
 rx. Their high phases are 0.3638 and 0.3639 ns on core and 0.8067 ns on rx, and the
-low phase between them is 0.3474 ns and 0.7933 ns.
+low phase between them is 0.3474 ns and 0.7933 ns. In the sdf_fast view they follow by
+58 ps on core and 29 ps on rx, with high phases of 0.3588 and 0.3589 ns on core and
+0.8013 ns on rx, and low phases of 0.3524 ns and 0.7987 ns.
 
 Limits
 ------
 
 * The netlist views run without timing checks, so a synchronizer never goes
   metastable. Its resolution either way is covered by the sweep.
-* The delayed widths may fall short of the half period by up to 20 ps, the duty
-  cycle lost in the buffers. The shortest seen was 8.1 ps short on core (0.3475 ns)
-  and 6.6 ps on rx (0.7934 ns), in functional mode rather than at a switch.
+* The delayed widths may fall short of the half period by the width tolerance of
+  their view. The shortest seen at SS was 8.1 ps short on core (0.3475 ns) and 6.6 ps
+  on rx (0.7934 ns), and at FF 3.2 ps on core (0.3524 ns) and 1.3 ps on rx
+  (0.7987 ns), each in functional mode rather than at a switch.
+* The check that clk_out is low at a shift or capture change runs in the zero-delay
+  views only. In the delayed views a clipped pulse is caught by the width checks.
 * The asynchronous set and reset arcs of the flops have no delay in the SDF.
-* Only the slow corner is simulated with delays.
+* Both corners use the one extracted SPEF, so the wire resistance and capacitance do
+  not change with the corner. Typical-corner delays are not simulated.
