@@ -88,8 +88,15 @@ tools-check:
 	done
 
 # FOUR-STATE RESET CHECK
+# The RTL by default, or a netlist given as XCHECK_NETLIST with the kit's cell models.
+XCHECK_DIR ?= $(WORK)/xcheck
+XCHECK_NETLIST ?=
+XCHECK_THREADS ?= 2
+XCHECK_START ?=
+
 define run_xcheck
-	XCHECK_DIR=$(abspath $(WORK))/xcheck tools/xcheck.sh
+	XCHECK_DIR=$(abspath $(XCHECK_DIR)) XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_THREADS=$(XCHECK_THREADS) XCHECK_START=$(XCHECK_START) \
+	  XCHECK_CELL_MODELS=$(PLATFORM_DIR)/verilog/stdcell tools/xcheck.sh
 endef
 
 # EQUIVALENCE
