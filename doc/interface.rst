@@ -525,11 +525,11 @@ Registers
    * - 0x0000
      - ID
      - R
-     - 0x55B4_0001
+     - 0x55B4_0002 (release 1.0: 0x55B4_0001)
    * - 0x0001
      - STATUS
      - R
-     - [3:0] block lock of dn lane 0, dn lane 1, up lane 0, up lane 1; [5:4] deskewed dn, up; [7:6] framed dn, up
+     - [3:0] block lock of dn lane 0, dn lane 1, up lane 0, up lane 1; [5:4] deskewed dn, up; [7:6] framed dn, up; [9:8] header error dn, up (new in release 1.1, see Header-error flags)
    * - 0x0002
      - TIME_LO
      - R/W
@@ -590,6 +590,30 @@ Registers
 Registers of units at and above ``TRIGGER_COUNT`` hold nothing. All registers are zero
 after a core reset except ID and SB_DIVIDER.
 
+Header-error flags
+~~~~~~~~~~~~~~~~~~
+
+New in release 1.1. STATUS[8] belongs to the dn parser and STATUS[9] to the up parser.
+A flag is set when its parser finds a bad header while framed between packets (see
+Parser states), that is, a non-zero data word whose header check fails and which sends
+the parser to hunting. Bad headers met while hunting, and words cut by an error word,
+a break or dropped receive data, do not set it.
+
+A flag holds until STATUS is read. The read samples both flags in the core cycle before
+its response beat on ``cfg_resp_valid``, returns them as they stood and clears them. A
+bad header sets its flag at the end of the core cycle after the one in which its word
+reached the parser, that is, the cycle after the time base read the word's stamp T.
+With the response beat in the cycle in which the time base reads S:
+
+* T <= S - 3: the read returns 1 and the flag is clear afterwards.
+* T = S - 2: the error and the read meet in one cycle. The read returns the flag as it
+  stood before the error, and the flag stays set, so the next read returns 1 and no
+  error is lost.
+* T >= S - 1: the error is not seen by this read, and the flag is set afterwards.
+
+Both flags are zero after a core reset. A receive reset alone does not clear them. In
+release 1.0 both bits read zero.
+
 Time base
 ~~~~~~~~~
 
@@ -622,6 +646,8 @@ Ordering where requests meet
      - ``cfg_ready`` stays low until the command can be taken. No beat and no command is lost.
    * - Time base load with words in flight
      - Every word keeps the stamp of its arrival (see Time base).
+   * - STATUS read and a bad header in the same core cycle (new in release 1.1)
+     - The read returns the flag as it stood before the error, and the flag stays set for the next read (see Header-error flags).
 
 Resets
 ------
