@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff early check_floorplan clean FORCE \
-  ci check_flow function picture xcheck occ_bench checks clock_cts clock_final vt_share scan_flush exceptions equivalence
+  ci check_flow function picture xcheck xcheck_netlist occ_bench checks clock_cts clock_final vt_share scan_flush exceptions equivalence
 all: gds
 
 # INPUTS BY STAGE
@@ -142,8 +142,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/6_final.gds views views_check checks xcheck occ_bench
+# Both releases are built and checked, then each configuration is run.
+signoff: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench eco_signoff_inputs
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
@@ -163,16 +165,17 @@ checks: clock_cts clock_final vt_share scan_flush exceptions
 # Each exception is read back on the final netlist and SPEF: the paths it takes out must be the
 # intended ones (tests/cases/scan_chains_swapped.txt makes it fail).
 EXCEPTION_RUNS := func:slow shift:slow capture:slow capture:fast
+EXCEPTIONS_DIR ?= $(WORK)/exceptions
 exceptions: $(FINAL_NETLIST) $(FINAL_SPEF)
-	@mkdir -p $(WORK)/exceptions
+	@mkdir -p $(EXCEPTIONS_DIR)
 	@for run in $(EXCEPTION_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
 	    CHECK_CHAINS=$(CHAIN_REPORT) sta -no_init -threads 1 -exit scripts/exception_paths.tcl \
-	    > $(WORK)/exceptions/$${mode}_$${corner}.log 2>&1 & \
+	    > $(EXCEPTIONS_DIR)/$${mode}_$${corner}.log 2>&1 & \
 	done; wait
 	@for run in $(EXCEPTION_RUNS); do \
-	  log=$(WORK)/exceptions/$$(echo $$run | tr : _).log; \
+	  log=$(EXCEPTIONS_DIR)/$$(echo $$run | tr : _).log; \
 	  grep -q "exception_paths: done" $$log || { tail -20 $$log; echo "exceptions: $$run FAIL"; exit 1; }; \
 	  echo "exceptions: $$run pass"; \
 	done
@@ -194,6 +197,24 @@ $(FINAL_LAYOUT) $(FINAL_NETLIST) $(FINAL_SPEF): $(RESULTS)/6_final.def
 xcheck:
 	$(run_xcheck)
 
+# FOUR-STATE CHECK OF A FINAL NETLIST
+# From unknown flops the netlist of 1.0 keeps out_dn_valid and out_up_valid unknown: the handshake
+# registers of the crossing FIFOs have no reset and leave an unknown start only through the default
+# branch of their state machines, which gates do not take. That run is a listed miss, reported and
+# let through. From two-state starts every control output must become known.
+XCHECK_STARTS := 0 1 random:1 random:2 random:3
+
+define xcheck_netlist
+	-$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(1) XCHECK_DIR=$(2)/unknown
+	@for start in $(XCHECK_STARTS); do \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(1) XCHECK_START=$$start \
+	    XCHECK_DIR=$(2)/$$(echo $$start | tr : _) || exit 1; \
+	done
+endef
+
+xcheck_netlist: $(FINAL_NETLIST)
+	$(call xcheck_netlist,$(FINAL_NETLIST),$(WORK)/xcheck_netlist)
+
 # The OCC bench also runs the OCC cells of the final netlist, in zero delay and with the
 # routed layout's delays.
 OCC_NETLIST ?= $(FINAL_NETLIST)
@@ -213,9 +234,10 @@ check_flow: $(RESULTS)/6_final.def
 	  --drc-report $(REPORTS)/5_route_drc.rpt
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks, the layout through detailed routing, the placed design held to the
-# floorplan, the early constraint check on the placed DEF and equivalence of the last netlist with the RTL.
-ci: function occ_bench xcheck final check_flow check_floorplan early equivalence
+# Sign-off's function checks for both releases, the 1.0 layout through detailed routing, the placed
+# design held to the floorplan, the early constraint check on the placed DEF and equivalence of the
+# last netlist with the RTL. The layout of the 1.1 ECO runs in make signoff.
+ci: function eco_function occ_bench xcheck final check_flow check_floorplan early equivalence
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def
@@ -229,3 +251,139 @@ clean:
 picture: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	PICTURE_GDS=$< PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/images/layout.png \
 	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
+
+# RELEASE 1.1: FUNCTIONAL ECO
+# The changed RTL, model and bench are patches that make applies to copies of rtl/, model/ and tb/.
+# The layout change starts from the final layout of release 1.0 and is a flow variant of its own, so
+# both releases build side by side.
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCE := $(WORK)/eco_source
+ECO_RESULTS := $(WORK)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/eco
+ECO_LOGS := $(WORK)/logs/asap7/$(DESIGN)/eco
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+
+.PHONY: eco_source eco_synth eco_layout eco_gds eco_views eco_views_check eco_views_commit eco_checks \
+  eco_function eco_occ_bench eco_xcheck eco_equivalence eco_signoff eco_signoff_inputs
+
+eco_source_INPUTS = $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tb/*.f tb/models/*.sv)) design.json $(ECO_PATCHES)
+eco_synth_INPUTS = $(synth_INPUTS) eco/rtl.patch
+eco_layout_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+  $(FLOW_CONFIG) $(CONSTRAINTS) scripts/eco_cones.py eco/changed_registers.txt flow/functional_eco.tcl \
+  flow/route.tcl flow/report_timing.tcl
+eco_final_INPUTS = $(ECO_RESULTS)/5_route.odb $(FLOW_CONFIG)
+
+$(STAMPS)/eco_synth.sum: $(ECO_SOURCE)/design.json
+$(STAMPS)/eco_layout.sum: $(RESULTS)/6_final.def $(ECO_RESULTS)/1_2_yosys.v
+$(STAMPS)/eco_final.sum: $(ECO_RESULTS)/5_route.odb
+
+# The bench's design file names the patched copies.
+eco_source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sum
+	rm -rf $(ECO_SOURCE); mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	patch -s -p1 -o - design.json < eco/design.patch > $@.new
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SOURCE)/\1/#' $@.new > $@ && rm $@.new
+
+# SYNTHESIS OF THE CHANGED RTL
+eco_synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: private SYNTH_RTL = $(ECO_RTL_FILES)
+$(ECO_RESULTS)/1_2_yosys.v: private SYNTH_NETLIST = $(ECO_RESULTS)/1_2_yosys.v
+$(ECO_RESULTS)/1_2_yosys.v: private SYNTH_REPORTS = $(ECO_REPORTS)/synth
+$(ECO_RESULTS)/1_2_yosys.v: private LOG_DIR = $(ECO_LOGS)
+$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/eco_synth.sum
+	$(run_synthesis)
+	@cat $(ECO_REPORTS)/synth/synth_units.txt
+
+# LAYOUT CHANGE
+# The fan-in cones of the changed registers are carried into the released final layout, which the
+# stage reads from the 1.0 build and never writes. Setup is repaired up to ECO_SETUP_MARGIN ps, more
+# than half of what release 1.0 left at sign-off (37.8 ps), so that the change costs little slack.
+eco_layout: $(ECO_RESULTS)/5_route.odb
+
+ECO_SETUP_MARGIN := 20
+eco_layout_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.sum
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	python3 scripts/eco_cones.py --start-netlist $(RESULTS)/1_2_yosys.v --final-netlist $(RESULTS)/6_final.v \
+	  --eco-netlist $(ECO_RESULTS)/1_2_yosys.v --changed eco/changed_registers.txt \
+	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_REPORTS)/eco_cones.json
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) RUN_LOG_NAME_STEM=5_4_functional_eco \
+	  ECO_START_ODB=$(abspath $(RESULTS))/6_final.odb ECO_START_SDC=$(abspath $(RESULTS))/6_final.sdc \
+	  ECO_START_CHAINS=$(abspath $(REPORTS))/scan_chains.txt ECO_EDITS=$(abspath $(ECO_RESULTS))/eco_edits.tcl \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > /dev/null 2>&1 || { tail -30 $(ECO_LOGS)/5_4_functional_eco.log; exit 1; }
+	@grep -E '^(Functional ECO|ECO functional_eco)' $(ECO_LOGS)/5_4_functional_eco.log
+
+$(ECO_RESULTS)/6_final.def: $(STAMPS)/eco_final.sum
+	$(ECO_FLOW) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+
+eco_gds: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.def
+
+# VIEWS OF RELEASE 1.1
+# Written and read back as for 1.0. The LEF and Liberty are committed under views/1.1/.
+ECO_VIEWS_DIR := $(ECO_RESULTS)/views
+
+eco_views: $(ECO_VIEWS_DIR)/$(DESIGN).gds
+
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: private VIEWS_DIR = $(ECO_VIEWS_DIR)
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: private LOG_DIR = $(ECO_LOGS)
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: private FLOW_OVERRIDES = FLOW_VARIANT=eco
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
+	$(write_views)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+eco_views_commit: eco_views
+	mkdir -p views/1.1
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/1.1/
+
+eco_views_check: private CHECK_VIEWS_DIR = $(ECO_VIEWS_DIR)
+eco_views_check: private RESULTS = $(ECO_RESULTS)
+eco_views_check: private VIEWS_CHECK_DIR = $(WORK)/eco_views_check
+eco_views_check: eco_views
+	$(check_views)
+
+# CHECKS ON THE ECO LAYOUT
+# The project's own checks run on the ECO layout as on 1.0, each in folders of its own. The clock
+# tree is that of 1.0, so insertion is judged on the final layout only.
+ECO_CHECK_SETTINGS = FINAL_LAYOUT=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
+  FINAL_NETLIST=$(ECO_RESULTS)/6_final.v CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
+  CHECK_DIR=$(WORK)/eco_checks EXCEPTIONS_DIR=$(WORK)/eco_exceptions
+
+eco_checks: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory clock_final vt_share scan_flush exceptions $(ECO_CHECK_SETTINGS)
+
+eco_occ_bench: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(ECO_RESULTS)/6_final.v OCC_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+	  OCC_SPEF=$(ECO_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/eco_occ_bench
+
+eco_xcheck: $(ECO_RESULTS)/6_final.def
+	$(call xcheck_netlist,$(ECO_RESULTS)/6_final.v,$(WORK)/eco_xcheck)
+
+eco_equivalence: private SYNTH_RTL = $(ECO_RTL_FILES)
+eco_equivalence: private SYNTH_REPORTS = $(ECO_REPORTS)/synth
+eco_equivalence: private EQUIV_DIR = $(WORK)/eco_equivalence
+eco_equivalence: $(ECO_RESULTS)/6_final.def $(ECO_SOURCE)/design.json
+	$(call check_equivalence,$(ECO_RESULTS)/6_final.v)
+
+# SIGN-OFF OF RELEASE 1.1
+eco_function: eco_source
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
+
+eco_signoff_inputs: $(ECO_RESULTS)/6_final.gds eco_source eco_views eco_views_check eco_checks eco_occ_bench eco_xcheck \
+  eco_equivalence
+
+eco_signoff: eco_signoff_inputs
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
