@@ -309,8 +309,8 @@ foreach inst $new_insts {
 puts [format "Functional ECO: legalization moved new cells by up to %.1f um" $shift_um]
 
 # SCAN
-# Both new flops go into one chain, ahead of the core-domain scan flop nearest to the first of them.
-# Each takes the clock and scan enable leaves of the core-domain flop nearest to itself.
+# Both new flops go into one chain of the core domain, ahead of one of its flops near the first of
+# them. Each takes the clock and scan enable leaves of the core-domain flop nearest to itself.
 proc clock_domain {net} {
   global domain_of_net
   set key [$net getName]
@@ -355,7 +355,41 @@ proc nearest_flop {flop core_flops} {
   if {$best eq ""} { error "no scan flop of the core domain found" }
   return $best
 }
-set successor [nearest_flop [lindex $new_flops 0] $core_flops]
+# The chains keep their lengths from the release's chain report. The successor is the flop nearest
+# to the first new flop among those in the shortest chains of the core domain, so the longest chain
+# grows as little as it can.
+proc chain_port {flop} {
+  set inst $flop
+  for {set steps 0} {$steps < 100000} {incr steps} {
+    set net [[$inst findITerm [expr {[string match SDF* [[$inst getMaster] getName]] ? "SI" : "A"}]] getNet]
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  error "no scan port behind [$flop getName]"
+}
+set chain_lengths [dict create]
+set chains_in [open $::env(ECO_START_CHAINS)]
+while {[gets $chains_in line] >= 0} {
+  if {[regexp {^(scan_in\S*)\s+\S+\s+u_core_occ\s+(\d+)} $line -> port count]} { dict set chain_lengths $port $count }
+}
+close $chains_in
+set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
+lassign [centre_of [[lindex $new_flops 0] getBBox]] x0 y0
+set by_distance [lsort -integer -index 1 [lmap entry $core_flops {
+  lassign $entry inst x y
+  list $inst [expr {abs($x - $x0) + abs($y - $y0)}]
+}]]
+set successor ""
+foreach entry [lrange $by_distance 0 199] {
+  set port [chain_port [lindex $entry 0]]
+  if {[dict exists $chain_lengths $port] && [dict get $chain_lengths $port] == $shortest} {
+    set successor [lindex $entry 0]
+    set chain_port $port
+    break
+  }
+}
+if {$successor eq ""} { error "no flop of a shortest core chain near the new flops" }
+
 set scan_net [[$successor findITerm SI] getNet]
 [$successor findITerm SI] disconnect
 foreach flop $new_flops {
@@ -367,20 +401,7 @@ foreach flop $new_flops {
   set scan_net [[$flop findITerm QN] getNet]
 }
 [$successor findITerm SI] connect $scan_net
-
-# The chain that now holds the new flops is found by walking back from the successor to its scan port.
-set inst $successor
-set chain_port ""
-set steps 0
-while {$chain_port eq ""} {
-  set net [[$inst findITerm [expr {[string match SDF* [[$inst getMaster] getName]] ? "SI" : "A"}]] getNet]
-  if {[llength [$net getBTerms]]} {
-    set chain_port [[lindex [$net getBTerms] 0] getName]
-    break
-  }
-  set inst [[$net getFirstOutput] getInst]
-  if {[incr steps] > 100000} { error "no scan port behind [$successor getName]" }
-}
+if {[chain_port $successor] ne $chain_port} { error "the new flops left the chain of $chain_port" }
 puts "Functional ECO: [llength $new_flops] scan flops ahead of [$successor getName] in the chain of $chain_port"
 set chains_in [open $::env(ECO_START_CHAINS)]
 set chains_out [open $::env(REPORTS_DIR)/scan_chains.txt w]
