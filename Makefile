@@ -333,7 +333,9 @@ eco_gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.def
 
 # VIEWS OF RELEASE 1.1
-# Written and read back as for 1.0. The LEF and Liberty are committed under views/1.1/.
+# Written and read back as for 1.0. The Liberty files are committed under views/1.1/. The ECO keeps
+# the outline, pins and blockages, so its LEF must equal the committed LEF of 1.0, which sign-off
+# holds it to.
 ECO_VIEWS_DIR := $(ECO_RESULTS)/views
 
 eco_views: $(ECO_VIEWS_DIR)/$(DESIGN).gds
@@ -347,7 +349,8 @@ $(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_fina
 
 eco_views_commit: eco_views
 	mkdir -p views/1.1
-	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/1.1/
+	cp $(ECO_VIEWS_DIR)/$(DESIGN)_slow.lib $(ECO_VIEWS_DIR)/$(DESIGN)_fast.lib views/1.1/
+	cmp $(ECO_VIEWS_DIR)/$(DESIGN).lef views/$(DESIGN).lef
 
 eco_views_check: private CHECK_VIEWS_DIR = $(ECO_VIEWS_DIR)
 eco_views_check: private RESULTS = $(ECO_RESULTS)

@@ -14,8 +14,16 @@ gds = "build/usb4_decode/results/asap7/usb4_decode/eco/6_final.gds"
 [frozen]
 start = "build/usb4_decode/results/asap7/usb4_decode/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "functional ECO of release 1.1 on the final layout of release 1.0"
+# Removed: the 14 gates of the old read-data cones of cfg_resp_data[0], [1], [8] and [9] and the two
+# inverters that repair had put into them, which drive nothing once those registers take the new
+# cones. Added to the core_clk tree: the two header-error flops.
+except = [
+  "u_cfg._1359_", "u_cfg._1360_", "u_cfg._1367_", "u_cfg._1368_", "u_cfg._1520_", "u_cfg._1521_",
+  "u_cfg._1549_", "u_cfg._1563_", "u_cfg._1570_", "u_cfg._1575_", "u_cfg._1576_", "u_cfg._1577_",
+  "u_cfg._1590_", "u_cfg._1627_", "rebuffer1470", "rebuffer1471",
+  "header_error[0]$_SDFF_PP0_", "header_error[1]$_SDFF_PP0_",
+]
+reason = "functional ECO of release 1.1 on the final layout of release 1.0: the old read-data cones that now drive nothing are removed and the two new flag registers join the core_clk tree"
 
 # ECO SIZE
 # Set from the synthesized netlist of the changed RTL before the layout run (runs/r08_functional_eco.rst):
@@ -151,10 +159,10 @@ modes = ["func", "capture"]
 reason = "scan_out is strobed only in shift mode"
 
 # HAND-OFF VIEWS
-# The committed LEF and Liberty of release 1.1 are copies of the views that make eco_views writes
-# from the ECO layout.
+# The committed Liberty of release 1.1 is a copy of the views that make eco_views writes from the
+# ECO layout. Its LEF is held to the committed LEF of release 1.0, which it equals.
 [[rebuilt]]
-committed = "views/1.1/usb4_decode.lef"
+committed = "views/usb4_decode.lef"
 built = "build/usb4_decode/results/asap7/usb4_decode/eco/views/usb4_decode.lef"
 
 [[rebuilt]]
