@@ -314,6 +314,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.sum
 	python3 scripts/eco_cones.py --start-netlist $(RESULTS)/1_2_yosys.v --final-netlist $(RESULTS)/6_final.v \
 	  --eco-netlist $(ECO_RESULTS)/1_2_yosys.v --changed eco/changed_registers.txt \
 	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --liberty $(SLOW_LIBERTY) \
 	  --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_REPORTS)/eco_cones.json
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) RUN_LOG_NAME_STEM=5_4_functional_eco \

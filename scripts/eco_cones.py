@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Functional ECO: the fan-in cones of the changed registers, as edits to the released layout."""
 import argparse
+import gzip
 import hashlib
 import json
+import random
 import re
 import sys
 
@@ -134,6 +136,63 @@ class Structure:
         return result
 
 
+def liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        text = (gzip.open(path, 'rt') if path.endswith('.gz') else open(path)).read()
+        for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+            depth, index = 1, match.end()
+            while depth and index < len(text):
+                depth += (text[index] == '{') - (text[index] == '}')
+                index += 1
+            body = text[match.end():index]
+            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', body):
+                expression = pin.group(2).replace('!', '~').replace('*', ' & ').replace('+', ' | ')
+                expression = re.sub(r'\b([A-Za-z]\w*)\b', r'values["\1"]', expression)
+                functions.setdefault(match.group(1), {})[pin.group(1)] = compile(expression, pin.group(2), 'eval')
+    return functions
+
+
+class Simulator:
+    """Values of nets on random patterns, with registers, ports and macros as free inputs by name."""
+
+    WIDTH = 512
+
+    def __init__(self, netlist, directions, functions, seed):
+        self.netlist, self.directions, self.functions = netlist, directions, functions
+        self.seed, self.memo = seed, {}
+        self.mask = (1 << self.WIDTH) - 1
+
+    def free(self, key):
+        return random.Random('%d:%s' % (self.seed, key)).getrandbits(self.WIDTH)
+
+    def value(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        if net in CONSTANTS:
+            result = self.mask if CONSTANTS[net] == 'TIEHI' else 0
+        elif net not in self.netlist.driver:
+            raise SystemExit('net %s has no driver' % net)
+        else:
+            instance, pin = self.netlist.driver[net]
+            if instance == 'PORT':
+                result = self.free('port:' + net)
+            else:
+                master, pins = self.netlist.cells[instance]
+                if SEQUENTIAL.match(master):
+                    result = self.free('register:%s/%s' % (instance, pin))
+                elif master.startswith('TIEHI'):
+                    result = self.mask
+                elif master.startswith('TIELO'):
+                    result = 0
+                else:
+                    values = {name: self.value(other) for name, other in pins.items()
+                              if self.directions[master][name] != 'OUTPUT'}
+                    result = eval(self.functions[master][pin]) & self.mask
+        self.memo[net] = result
+        return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--start-netlist', required=True, help='synthesized netlist of the released layout')
@@ -141,6 +200,7 @@ def main():
     parser.add_argument('--eco-netlist', required=True, help='synthesized netlist of the changed RTL')
     parser.add_argument('--changed', required=True, help='registers whose next state the change alters')
     parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--liberty', nargs='+', required=True, help='cell functions')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -174,15 +234,28 @@ def main():
 
     # CUT POINTS
     # A net of the changed netlist whose structure, up to registers and ports, equals a net of the
-    # released synthesis is taken from the layout where that net's driver still stands.
+    # released synthesis can be taken from the layout at that net's driver. Layout repair may have
+    # turned the polarity at a gate around (an inverter put ahead of it and another behind it), so
+    # the driver's output in the layout must also give the released net's values on random patterns.
     start_structure = Structure(start, directions)
     eco_structure = Structure(eco, directions)
+    functions = liberty_functions(args.liberty)
+    start_values = Simulator(start, directions, functions, 1)
+    final_values = Simulator(final, directions, functions, 1)
     known = {}
     for net, (instance, pin) in start.driver.items():
         if instance == 'PORT' or start_structure.boundary(net):
             continue
         if instance in final.cells and final.cells[instance][1].get(pin):
-            known.setdefault(start_structure.signature(net), (instance, pin))
+            known.setdefault(start_structure.signature(net), []).append((net, instance, pin))
+    rejected = []
+
+    def layout_match(signature):
+        for net, instance, pin in known.get(signature, []):
+            if final_values.value(final.cells[instance][1][pin]) == start_values.value(net):
+                return instance, pin
+            rejected.append(instance)
+        return None
 
     copied, cuts, boundary, ties, buffers = [], {}, {}, [], []
     source = {}
@@ -219,9 +292,9 @@ def main():
             source[net] = reach(pins['A'])
             buffers.append(instance)
             return source[net]
-        signature = eco_structure.signature(net)
-        if signature in known:
-            source[net] = ('pin',) + known[signature]
+        match = layout_match(eco_structure.signature(net))
+        if match:
+            source[net] = ('pin',) + match
             cuts[net] = source[net]
             return source[net]
         source[net] = ('new', net)
@@ -304,14 +377,16 @@ def main():
         'tie_cells': len(ties),
         'buffers_left_out': len(buffers),
         'cut_points': len(cuts),
+        'cut_points_rejected': sorted(set(rejected)),
         'boundary_nets': len(boundary),
         'cells_by_master': count_masters(eco, copied),
     }
     with open(args.report, 'w') as out:
         json.dump(report, out, indent=1, sort_keys=True)
     print('eco_cones: %d registers added, %d changed, %d cells copied, %d buffers left out, %d tie cells, '
-          '%d cut points, %d boundary nets' % (len(added), len(changed), len(copied), len(buffers), len(ties),
-                                               len(cuts), len(boundary)))
+          '%d cut points (%d rejected in the layout), %d boundary nets'
+          % (len(added), len(changed), len(copied), len(buffers), len(ties), len(cuts), len(set(rejected)),
+             len(boundary)))
 
 
 def tcl_word(word):

@@ -26,11 +26,11 @@ except = [
 reason = "functional ECO of release 1.1 on the final layout of release 1.0: the old read-data cones that now drive nothing are removed and the two new flag registers join the core_clk tree"
 
 # ECO SIZE
-# Set from the synthesized netlist of the changed RTL before the layout run (runs/r08_functional_eco.rst):
-# 78 cone cells and 2 flops, plus a quarter for the repair's buffers; 14 cells of the old cones
-# with nothing else to drive, plus a quarter; no released cell moves; the nets of the new cells,
-# their 74 boundary and cut-point nets, the scan, clock and enable leaves, the removed cones' nets
-# and the repair's nets (about 200), doubled for neighbours that the detailed router reroutes.
+# Set from the synthesized netlists before the layout run (runs/r08_functional_eco.rst): 73 cone
+# cells and 2 flops, and a third more for the repair's buffers; 14 cells of the old cones with
+# nothing else to drive, plus a quarter; no released cell moves; the nets of the new cells, their
+# 72 boundary and cut-point nets, the scan, clock and enable leaves, the removed cones' nets and
+# the repair's nets (about 200), doubled for neighbours that the detailed router reroutes.
 [[goal]]
 figure = "cells_added"
 max = 100
