@@ -142,10 +142,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Both releases are built and checked, then each configuration is run.
-signoff: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench eco_signoff_inputs
+# Release 1.0 is built, checked and signed off first, then release 1.1 on top of it.
+.PHONY: signoff_1.0
+signoff: signoff_1.0 eco_signoff
+
+signoff_1.0: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
