@@ -236,10 +236,11 @@ check_flow: $(RESULTS)/6_final.def
 	  --drc-report $(REPORTS)/5_route_drc.rpt
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks for both releases, the 1.0 layout through detailed routing, the placed
-# design held to the floorplan, the early constraint check on the placed DEF and equivalence of the
-# last netlist with the RTL. The layout of the 1.1 ECO runs in make signoff.
-ci: function eco_function occ_bench xcheck final check_flow check_floorplan early equivalence
+# Sign-off's function checks for both releases, the 1.0 layout through detailed routing with the
+# four-state check of its netlist, the placed design held to the floorplan, the early constraint
+# check on the placed DEF and equivalence of the last netlist with the RTL. The layout of the 1.1
+# ECO runs in make signoff.
+ci: function eco_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early equivalence
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def

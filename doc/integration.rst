@@ -595,6 +595,46 @@ check. The read-back is ``scripts/exception_paths.tcl`` on r06 at SS (run record
 The sign-off configuration has no ``[[allow]]`` entry, so the final netlist is held to
 no latch, loop, constant output or unread input at all.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the header-error flags in STATUS[9:8] and raises ID to 0x55B4_0002 (see
+Header-error flags in the interface specification). It was made as a functional ECO on the
+final layout of release 1.0, so the outline, pins, clock trees, grid and every released cell
+stay where they were. What changes for the level above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Registers added
+     - none
+     - ``header_error[0]`` (dn) and ``header_error[1]`` (up), scan flops on the ``core_clk``
+       tree
+   * - Registers whose next state changed
+     - none
+     - ``u_cfg.cfg_resp_data[0]``, ``[1]`` (ID), ``[8]`` and ``[9]`` (STATUS flags)
+   * - Scan chain ``scan_in[3]``
+     - 1,477 flops, inverted
+     - 1,479 flops, inverted; the longest chain is now 1,479 cycles
+   * - LEF
+     - ``views/usb4_decode.lef``
+     - unchanged, byte for byte
+   * - Liberty
+     - ``views/usb4_decode_slow.lib``, ``views/usb4_decode_fast.lib``
+     - ``views/1.1/usb4_decode_slow.lib``, ``views/1.1/usb4_decode_fast.lib``
+   * - Constraints, port budgets, exceptions
+     - as above
+     - unchanged
+
+``make eco_views`` writes the views of 1.1 from the ECO layout into
+``build/usb4_decode/results/asap7/usb4_decode/eco/views/`` and ``make eco_views_check`` reads
+them back as for 1.0. Clock insertion, skew, the exception read-back and the scan flush were
+run again on the ECO layout (``make eco_checks``), with the figures of the run record of the
+ECO. Both flags come out of configuration reads only, so no port timing changes.
+
 Open items
 ----------
 
