@@ -296,3 +296,13 @@ Not checked
   bench has delays, in sdf and sdf_fast alike.
 * Timing checks stay off and the asynchronous set and reset arcs stay at zero, as in
   the slow view.
+
+ECO layout of release 1.1
+-------------------------
+
+``make eco_occ_bench`` ran the same 46 cases on the OCC cells of the release 1.1 ECO
+layout (working build of commit ``9542b3d``, see r08_functional_eco.rst), with SS and FF
+delays from its own SPEF. The ECO does not touch either OCC, and every row came out as
+on the 1.0 layout: two pulses in every capture request, shortest phase at a switch
+0.3637 ns core and 0.8066 ns rx with SS delays, 0.3588 ns core and 0.8013 ns rx with FF
+delays, no errors. ``occ_bench: PASS``. The same target runs in ``make signoff``.
