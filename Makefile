@@ -269,7 +269,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 
 .PHONY: eco_source eco_synth eco_layout eco_gds eco_views eco_views_check eco_views_commit eco_checks \
-  eco_function eco_occ_bench eco_xcheck eco_equivalence eco_signoff eco_signoff_inputs
+  eco_function eco_occ_bench eco_xcheck eco_equivalence eco_signoff eco_signoff_inputs eco_picture
 
 eco_source_INPUTS = $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tb/*.f tb/models/*.sv)) design.json $(ECO_PATCHES)
 eco_synth_INPUTS = $(synth_INPUTS) eco/rtl.patch
@@ -375,6 +375,12 @@ eco_checks: $(ECO_RESULTS)/6_final.def
 eco_occ_bench: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(ECO_RESULTS)/6_final.v OCC_LAYOUT=$(ECO_RESULTS)/6_final.odb \
 	  OCC_SPEF=$(ECO_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/eco_occ_bench
+
+# The picture of the ECO layout marks the added cells in green and the removed ones in purple.
+eco_picture: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
+	PICTURE_GDS=$(ECO_RESULTS)/6_final.gds PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=doc/images/eco_layout.png \
+	  PICTURE_CHANGES=$(ECO_REPORTS)/functional_eco_cells.txt PICTURE_START_DEF=$(RESULTS)/6_final.def \
+	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
 
 eco_xcheck: $(ECO_RESULTS)/6_final.def
 	$(call xcheck_netlist,$(ECO_RESULTS)/6_final.v,$(WORK)/eco_xcheck)

@@ -10,6 +10,10 @@ def_path = os.environ["PICTURE_DEF"]
 lef_paths = os.environ["PICTURE_LEFS"].split()
 png_path = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
+# An ECO's cell list (lines "added NAME MASTER" and "removed NAME MASTER") marks the added cells at
+# their places in the DEF and the removed ones at their places in the start DEF.
+changes_path = os.environ.get("PICTURE_CHANGES", "")
+start_def_path = os.environ.get("PICTURE_START_DEF", "")
 
 # MACRO SIZES
 sizes = {}
@@ -49,6 +53,33 @@ with open(def_path) as def_file:
                     macro_width, macro_height = macro_height, macro_width
                 macros.insert(db.Box(x, y, x + int(macro_width * units), y + int(macro_height * units)))
 
+# CHANGED CELLS
+def cell_marks(path, names):
+    marks = db.Region()
+    half = int(1.2 * units)
+    with open(path) as def_file:
+        for line in def_file:
+            match = component.match(line)
+            if match and match.group(1) in names:
+                x, y = int(match.group(3)), int(match.group(4))
+                marks.insert(db.Box(x - half, y - half, x + half, y + half))
+    return marks
+
+
+added = db.Region()
+removed = db.Region()
+if changes_path:
+    names = {"added": set(), "removed": set()}
+    for line in open(changes_path):
+        words = line.split()
+        if len(words) >= 2 and words[0] in names:
+            names[words[0]].add(words[1])
+    added = cell_marks(def_path, names["added"])
+    removed = cell_marks(start_def_path, names["removed"])
+    print("layout_picture: %d added and %d removed cells marked" % (added.count(), removed.count()))
+    if added.count() != len(names["added"]) or removed.count() != len(names["removed"]):
+        raise SystemExit("layout_picture: a changed cell was not found in its DEF")
+
 # GRID FROM THE GDS
 # M8 and M9 carry only the supply mesh, so every shape on them is drawn.
 source = db.Layout()
@@ -72,6 +103,11 @@ layers = [
     ("M9", 4, mesh["M9"], 0xd04040, 0xd04040, 2),
     ("outlines", 5, macros + db.Region(die), 0x000000, 0xffffff, 1),
 ]
+if changes_path:
+    layers += [
+        ("removed", 6, removed, 0x8000a0, 0xc040e0, 0),
+        ("added", 7, added, 0x008000, 0x20c020, 0),
+    ]
 for name, number, region, frame, fill, dither in layers:
     index = picture.layer(number, 0, name)
     top.shapes(index).insert(region)
@@ -89,7 +125,7 @@ for name, number, region, frame, fill, dither in layers:
     properties.frame_color = frame
     properties.fill_color = fill
     properties.dither_pattern = dither
-    properties.width = 2 if name == "outlines" else 0
+    properties.width = 2 if name in ("outlines", "added", "removed") else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(db.DBox(die.left / units - 2, die.bottom / units - 2, die.right / units + 2, die.top / units + 2))
