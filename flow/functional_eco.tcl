@@ -475,23 +475,35 @@ set routed [route_changes $cells_before $pins_before]
 puts "Functional ECO: $routed nets routed in the first round"
 
 # TIMING REPAIR ON THE ROUTED CHANGE
-# Setup and hold are judged on extracted wires in all three modes. A second round starts where the
-# change leaves less than the ECO's margins, so that new loads on released nets are buffered off.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# Setup and hold are judged on extracted wires in all three modes, slew and load at the slow corner.
+# Another round starts, up to three, while the change leaves a slew or load miss or less than the
+# ECO's margins, so that new loads on released nets are buffered off.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set setup [worst_slack max $scenes]
-set hold [worst_slack min $scenes]
-puts [format "Functional ECO: after the first round, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-if {$setup < $setup_margin || $hold < $hold_margin} {
+proc misses {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  list [worst_slack max $::scenes] [worst_slack min $::scenes] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+lassign [misses] setup hold electrical
+for {set round 2} {$round <= 4} {incr round} {
+  puts [format "Functional ECO: before round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
+    $round $setup $hold $electrical]
+  if {$setup >= $setup_margin && $hold >= $hold_margin && !$electrical} break
   lassign [layout_state] cells_round pins_round
   global_route -start_incremental
+  # The slew of a new wire is known only once it is routed, so slew and load are repaired on the
+  # extracted wires, with a tenth in hand for the next route.
+  repair_design -slew_margin 10 -cap_margin 10
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
   }
-  if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again }
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+  }
   detailed_placement
   set routed [route_changes $cells_round $pins_round]
-  puts "Functional ECO: $routed nets routed in the second round"
+  puts "Functional ECO: $routed nets routed in round $round"
+  lassign [misses] setup hold electrical
 }
 foreach inst $released {
   $inst setDoNotTouch 0
@@ -523,4 +535,10 @@ check_placement
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_modes functional_eco $scenes
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Functional ECO: $electrical slew or load misses at the end"
+if {$electrical} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "the ECO leaves $electrical slew or load misses"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
