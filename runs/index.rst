@@ -98,3 +98,23 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,718
      - r07_clean_signoff.rst
+   * - r08
+     - e4bbb23
+     - ``make signoff``, clean clone: 1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL (electrical, goals)
+     - +37.8 / +38.2
+     - 0
+     - +7.1 / +7.1
+     - 0
+     - 0
+     - 14,718 / 14,724
+     - r08_functional_eco.rst
+   * - r09
+     - a87f9a7
+     - ``make eco_signoff`` in the r08 clone: 1.1 SIGNOFF OPEN (goals: nets_rerouted 454 against 400)
+     - +38.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 14,724
+     - r08_functional_eco.rst
