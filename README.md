@@ -18,10 +18,13 @@ left out. The picture is made from the final GDS and DEF by
 
 ## Status
 
-Signed off. `make signoff` from a clean clone of commit `8d9b05e`, with an empty
+Release 1.0 is signed off (run r07, below). Release 1.1, the header-error flags made as a
+functional ECO on the 1.0 layout, is described under Release 1.1 with the run it rests on.
+The 1.0 RTL is frozen (see below); the 1.1 changes are patches in `eco/`.
+
+Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
 that run passed (run r07, recorded in `runs/signoff.csv`). `signoff/pending` is empty.
-The RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +43,7 @@ The RTL is frozen (see below).
 | synthesized cells | about 85,000 | 76,652 at TRIGGER_COUNT 24 | r07 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | r07 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | r07 |
-| OCC pulses and switching | two pulses a capture request, no phase under half a period at a switch | two pulses in every request; shortest phase at a switch 0.3637 ns core, 0.8066 ns rx with SS delays | `make occ_bench`, passed in r07 (widths: runs/occ_bench.rst) |
+| OCC pulses and switching | two pulses a capture request, no phase under half a period at a switch | two pulses in every request; shortest phase at a switch 0.3637 ns core, 0.8066 ns rx with SS delays, 0.3588 ns core, 0.8013 ns rx with FF delays | `make occ_bench`, passed in r07 with SS delays; the FF view on the 1.0 layout of r07, rebuilt (widths: runs/occ_bench.rst) |
 
 r07 is `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit `8d9b05e`
 with an empty build folder: the flow, the hand-off views and their read-back, the
@@ -59,8 +62,15 @@ Weaknesses that stay listed:
   resolve late to 0.35 ns, wider than a real first stage, so that words reach the
   parser in adjacent cycles. With a window of a whole core period the latency spread
   reaches two cycles.
-* The OCC bench runs the OCC cells of the final netlist with delays at SS only, with
-  no metastability model.
+* The OCC bench runs the OCC cells of the final netlist with delays at SS and FF, both
+  from the one SPEF, with no metastability model.
+* The four-state reset check passes on the RTL but not on the final netlists of 1.0 and
+  1.1 from unknown flops: the handshake registers of the crossing FIFOs have no reset and
+  leave an unknown start only through the default branch of their state machines, which
+  RTL simulation takes for an unknown state and gates do not. `out_dn_valid` and
+  `out_up_valid` then stay unknown. The same netlists pass from all-zero, all-one and
+  three random starts (`make xcheck_netlist`, `make eco_xcheck`). The unknown-start run
+  stays in as a listed miss and does not stop the build.
 
 ## Release 1.0
 
@@ -76,6 +86,88 @@ the commits after it add only run records, the recorded figures, documentation a
   SIGNOFF PASS, with the figures within the bounds of `runs/signoff.csv`.
 * Items in `signoff/pending`: none.
 * Weaknesses that stay listed are those under Status.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section's run figures. Its sources, flow,
+ECO stage and sign-off configuration are those of commit `a87f9a7`, on which run r09
+ran; the commits after it add run records, the recorded figures and documentation. It
+rests on r09 for 1.1 and on r08 for 1.0, and its sign-off verdict is SIGNOFF OPEN with
+one goal in `signoff/pending` (below).
+
+Release 1.1 adds two header-error flags, STATUS[8] for the dn parser and STATUS[9] for
+the up parser, set by a bad header while framed and cleared by a STATUS read, and
+raises ID to 0x55B4_0002 (interface specification, Header-error flags). It is made the
+way a late functional change is made on a closed block: as an ECO on the routed
+database of 1.0, which keeps the outline, pins, clock trees, scan chains and grid.
+
+* `rtl/`, `model/`, `tb/`, `constraints/` and `flow/` are those of 1.0, and make
+  rebuilds the 1.0 database unchanged. The RTL, model and bench changes are patches in
+  `eco/` that make applies to copies under `build/usb4_decode/eco_source/`.
+* `make eco_layout` synthesizes the patched copy and runs `flow/functional_eco.tcl` on
+  the 1.0 final database. `scripts/eco_cones.py` carries the fan-in cones of the changed
+  registers (the two flags and `cfg_resp_data[0]`, `[1]`, `[8]`, `[9]`) from the new
+  netlist: 73 cells and 2 flops. The stage places them with every released cell
+  locked, stitches both flops into chain `scan_in[3]` (a chain of 1,477, so the longest
+  grows only to 1,479), hangs them on the nearest `core_clk` leaves, reroutes only the
+  touched nets and repairs slew, load and setup (to a 20 ps margin) on the routed wires. The flow's stage 6 then writes the
+  final database, GDS and SPEF as the flow variant `eco`.
+* `signoff/usb4_decode_eco.toml` includes the same locked limits, judges `[frozen]`
+  against the 1.0 final DEF (ports, pins, pin order, outline, placement and clock tree,
+  with the removed cells and the two new flops listed) and bounds `cells_added`,
+  `cells_removed`, `cells_moved` and `nets_rerouted` by goals set from the netlists
+  before the layout run.
+* Views of 1.1: the Liberty files are committed in `views/1.1/`; the LEF equals the
+  1.0 LEF byte for byte, and the 1.1 configuration holds the rebuilt LEF to it.
+
+### Where release 1.1 stands
+
+r08 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `e4bbb23` with an
+empty build folder. It gave SIGNOFF PASS for 1.0 again (30 passed, every figure as in
+r07, the final DEF byte-equal to the working build's) and SIGNOFF FAIL for 1.1 on two
+items: two pins over the slew limit on new wires (mended in commit `bf8777b`) and 450
+rerouted nets against the ECO's bound of 400. r09 is `make eco_signoff
+SIGNOFF_ARGS=--record` in the same clone at commit `a87f9a7`, where the 1.0 stages were
+up to date by content and only the ECO and its sign-off ran again. It gave
+SIGNOFF OPEN for 1.1: 30 checks passed, `[frozen]` judged with no change outside the listed cells, and one goal open (`nets_rerouted` 454 against 400, in `signoff/pending`). A single `make signoff` of both releases from an empty build folder at
+the final commit has not run; r08 did so one commit of the ECO stage earlier.
+
+| Item | Release 1.0 (r08) | Release 1.1 (r09) |
+|---|---|---|
+| core_clk setup at SS, func and capture | +37.8 ps | +38.4 ps |
+| shift setup at SS | +405.0 ps | +404.2 ps |
+| hold at FF, every mode | +7.1 ps | +7.1 ps |
+| cells added, removed, moved | | 89, 16, 0 (goals 100, 18, 0) |
+| nets rerouted | | 454 (goal 400, pending) |
+| [frozen]: ports, pins, pin order, outline, placement, clock tree | | no change (16 removed cells and 2 new flops listed) |
+| static IR drop | 1.89% VDD, 1.97% VSS | 1.89% VDD, 1.97% VSS |
+| power on the workload | 247.7 mW | 247.7 mW |
+| bench, coverage | 17 runs; 100% lines and branches | 17 runs with the new cases; 100% lines and branches |
+| mutants | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| planted faults caught | 2 of 2 | 5 of 5 (3 in the new logic) |
+| longest scan chain | 1,478 | 1,479 (`scan_in[3]`) |
+| own checks (insertion, skew, SLVT, scan flush, exceptions, views, OCC bench, equivalence) | pass | pass (working build and r09) |
+
+Figures of 1.1 are in `runs/signoff.csv` under `usb4_decode_eco` and in
+`runs/r08_functional_eco.rst`, with the layout's before-and-after timing by mode and
+corner, the frozen check's lines and what failed on the way. Weaknesses of 1.1 beyond
+those of 1.0:
+
+* `nets_rerouted` is over its bound and stands in `signoff/pending`: the detailed router
+  moves neighbours of the new wires, about one and a half times as many nets as the
+  stage reroutes.
+* The mutants that sign-off draws fall outside the new logic, so three planted faults
+  in it (a flag lost on the cycle of a read, flags cleared by a receive reset, the old
+  ID) stand for mutants there; the bench catches each.
+* The cut points of the cones are accepted on 512 random patterns in both netlists;
+  the proof is the equivalence of the final netlist with the patched RTL.
+
+![ECO layout of release 1.1: the 89 added cells in green, the 16 removed ones in purple](doc/images/eco_layout.png)
+
+The ECO layout of 1.1 (`make eco_picture`): added cells in green, removed ones in purple
+at their 1.0 places. The bad-header logic sits beside the two parsers on the west side,
+the read-data and STATUS decode beside the configuration port in the middle, and the two
+flag registers between them.
 
 ## Hand-off views
 
@@ -114,8 +206,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's function checks (`signoff run --only
-lock,design,bench,coverage,mutants`), the OCC testbench, the four-state reset check,
+It runs sign-off's function checks of both releases (`signoff run --only
+lock,design,bench,coverage,mutants`), the OCC testbench, the four-state reset check on
+the RTL and on the final netlist,
 the flow at full size to the final routed layout with its ECO stage, a check that the
 final layout has no negative slack, router violation, unplaced cell, unrouted net or
 missing supply that `signoff/pending` does not list, the floorplan check on the
@@ -126,10 +219,17 @@ netlist with the RTL.
 views and reads them back (`make views`, `make views_check`), runs the project's own
 checks (`make checks`: insertion and skew by mode and corner, SLVT share, scan flush of
 every chain, and the read-back of every timing exception on the final netlist), the
-four-state reset check and the OCC testbench, then the whole sign-off. With
-`SIGNOFF_ARGS=--record` it writes the run's figures to `runs/signoff.csv`. It takes
-about 70 minutes and up to 36 GB. Build results go to `build/`, which may be a link to
-a cache folder.
+four-state reset check on the RTL and the final netlist and the OCC testbench, then the
+whole sign-off of 1.0. It then does the same for release 1.1 on the ECO layout
+(`make eco_signoff`: the ECO, its views and read-back, `make eco_checks`, the OCC
+testbench and the four-state check on the ECO netlist, equivalence with the patched RTL,
+and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--record`
+it writes both runs' figures to `runs/signoff.csv`. It took 2 hours 15 minutes in r08 and needs up to
+36 GB. Build results go to `build/`, which may be a link to a cache folder.
+
+CI also runs sign-off's function checks of release 1.1 on the patched copies
+(`make eco_function`). The ECO layout is left out of CI for its time and runs in
+`make signoff`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform, Verilator, KLayout and the team's synthesis, layout,
@@ -141,12 +241,13 @@ and the steps they run.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
+| `eco/` | release 1.1 changes to RTL, model, bench and bench list as patches, and the changed registers |
 | `model/`, `tb/` | reference model, top-level testbench, OCC testbench, macro and cell models |
 | `constraints/` | SDC for func, shift and capture, by clock and interface |
 | `flow/` | flow settings and the floorplan, grid, scan, clock and ECO hooks |
 | `scripts/` | own checks and the layout picture |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, the specification's limits and the open items |
 | `doc/` | design plan, interface specification, design review, integration notes |
 | `runs/` | run table and run records |
-| `views/` | the committed LEF and Liberty of the block (generated) |
+| `views/` | the committed LEF and Liberty of the block, and the Liberty of 1.1 in `views/1.1/` (generated) |
 | `tools/` | everything that names the team's tools |
