@@ -252,7 +252,7 @@ What failed on the way
        and ``u_cfg._0857_`` (an inverter put ahead of each and another behind their
        other loads), so their outputs no longer carried the synthesized nets
      - each cut point is simulated in both netlists and rejected where they differ;
-       equiv, rtl and eqcheck then pass
+       equiv, rtl and ``make eco_equivalence`` then pass
    * - r08: slew and load repaired only before routing
      - sign-off's ``electrical`` failed in all three modes at SS: ``u_cfg.eco_1389_/C1``
        at 0.365 ns and ``load_slew17218/Y`` at 0.357 ns, over the 0.32 ns limit; the
@@ -274,6 +274,6 @@ Not checked
   check: the flag lost on the cycle of a read, the flags cleared by a receive reset,
   and ID left at 0x55B4_0001.
 * The random patterns that accept a cut point are no proof. Equivalence of the final
-  netlist with the patched RTL (sign-off's ``equiv`` and ``rtl``, and eqcheck) is.
+  netlist with the patched RTL (sign-off's ``equiv`` and ``rtl``, and ``make eco_equivalence``) is.
 * The ECO leaves the 1.0 clock trees as they are, so insertion was judged on the final
   layout only (no ``clock_cts``).
