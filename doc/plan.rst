@@ -369,19 +369,19 @@ by stacks of two cuts a layer, which the M5 width and the deck's 640 nm limit on
 M6 pad allow. With sign-off's resistances (11.8, 8.2 and 8.2 ohm a cut on V5, V6 and
 V7) such a stack has 14.1 ohm from M5 to M8.
 
-We size the grid for sign-off's power figures, which are higher than the
+The grid is sized for sign-off's power figures, which are higher than the
 specification's macro assumption: in the workload each register file draws 6.6 mW
 (its view's access energy at both clocks plus the specification's 1 mW), 9.4 mA at
 0.7 V, on a 6.08 by 16.8 um footprint, the highest current density of any macro. The
-limit of 3% is 21 mV. The cell area drops at most 8 mV (1.1%), so we give the path
-from M9 to a register file's pins 2%, 14 mV, of which 9 mV for the stacks.
+limit of 3% is 21 mV. The cell area drops at most 8 mV (1.1%), so the path
+from M9 to a register file's pins gets 2%, 14 mV, of which 9 mV for the stacks.
 
 * With the other macros' M5 pitch of 2.16 um, a register file had three M5 straps
   and nine stacks a net. Each carried about 1.05 mA, 15 mV, and sign-off read
   21.6 mV (3.09%) on VDD at the register files (run r04).
 * The stacks needed: 14.1 ohm x 9.4 mA / 9 mV = 15. The three M8 straps a net over
   the macro's height are fixed by the mesh, so each register file needs five M5
-  straps a net, a pitch of at most 1.2 um on its 6.08 um width. We use 1.08 um (45
+  straps a net, a pitch of at most 1.2 um on its 6.08 um width. The grid uses 1.08 um (45
   tracks of the 24 nm M5 grid), in a macro grid of the register files' own. The
   other macros keep 2.16 um, since their current density is lower (5.9 mV at the
   256x34 taggers in run r04).

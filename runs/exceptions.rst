@@ -1,7 +1,7 @@
 Exception read-back on the r06 layout
 =====================================
 
-We read every timing exception of func, shift and capture again against the r06
+Every timing exception of func, shift and capture was read again against the r06
 layout (commit ``57f90ae``), to show that none of them hides a path that matters,
 in particular the ``scan_out`` false path of func and capture and the 10 ns bound on
 ``scan_in``. The integration notes (section Timing exceptions) give the table of all
@@ -22,7 +22,7 @@ from the port values alone. One session a mode, 5 to 10 minutes and 1.5 GB each:
     CHECK_CHAINS=build/usb4_decode/reports/asap7/usb4_decode/base/scan_chains.txt \
     sta -no_init -threads 1 -exit scripts/exception_paths.tcl
 
-We ran func, shift and capture at SS and capture at FF. Lines from the capture run at
+The script ran func, shift and capture at SS and capture at FF. Lines from the capture run at
 SS::
 
   exception_paths: scan_out, as constrained: 0 endpoints, worst slack none ps
@@ -113,7 +113,7 @@ synchronizer, which the second stage resolves) at registers whose data input hol
 their reset value at release, and in capture also the hold checks of 10,837 data pins
 that the test bypass feeds. The capture part is safe only while the tester holds the
 resets static around the capture pulses. Neither the interface specification nor a
-bench assertion states that rule, so it stays open. We propose to state it in the
+bench assertion states that rule, so it stays open. The proposal is to state it in the
 specification (Test modes) and to have the bench fail on a reset edge between a fall
 of ``scan_en`` and the second capture pulse.
 

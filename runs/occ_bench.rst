@@ -107,7 +107,7 @@ its six cases::
 In the trace of request 35, scan_en fell 0.537 ns before the scan_clk rise, the scan
 gate still passed that pulse, and no functional pulse followed before scan_en rose.
 The shift constraints time scan_en with at most 1 ns of input delay after the scan_clk
-fall, so we changed the delayed runs to move the controls 0.1 to 0.9 ns after the fall.
+fall, so the delayed runs were changed to move the controls 0.1 to 0.9 ns after the fall.
 The testbench was also changed in the same round to file delayed edges by the time of
 their source edge and to judge a window only after the delay has passed, which removed
 errors that were its own.
@@ -116,7 +116,7 @@ The trace lists every clk_out edge, so the missing burst was made by the simulat
 cells and not by the filing of edges. The main build was rewritten at 17:47 while
 that run read it, so the run may have joined a netlist and an SDF of two different
 layouts. On the final layout used above the wide window (0.5 to 4.5 ns) passes all 12
-delayed runs, with the 0.25 ns matching bound. We have not settled the cause.
+delayed runs, with the 0.25 ns matching bound. The cause is not settled.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 r08 and r09: release 1.1 as a functional ECO on the 1.0 layout
 ==============================================================
 
-Release 1.1 adds the header-error flags in STATUS[9:8] and raises ID to 0x55B4_0002. We
-made it on the final database of release 1.0 (run r07) instead of running the flow
+Release 1.1 adds the header-error flags in STATUS[9:8] and raises ID to 0x55B4_0002. It
+is made on the final database of release 1.0 (run r07) instead of running the flow
 again, so that the closed timing, the clock trees, the scan chains and the grid stay and
 only the touched logic moves. The RTL, model and bench changes are the patches in
 ``eco/``; ``make eco_layout`` is the layout stage (``flow/functional_eco.tcl`` with the
