@@ -118,3 +118,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,724
      - r08_functional_eco.rst
+   * - r10
+     - 2367d1d
+     - ``make signoff``, clean clone: 1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS (nets_rerouted 312 against 400)
+     - +37.8 / +38.5
+     - 0
+     - +7.1 / +7.0
+     - 0
+     - 0
+     - 14,718 / 14,724
+     - r10_both_releases.rst

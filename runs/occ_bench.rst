@@ -306,3 +306,9 @@ delays from its own SPEF. The ECO does not touch either OCC, and every row came 
 on the 1.0 layout: two pulses in every capture request, shortest phase at a switch
 0.3637 ns core and 0.8066 ns rx with SS delays, 0.3588 ns core and 0.8013 ns rx with FF
 delays, no errors. ``occ_bench: PASS``. The same target runs in ``make signoff``.
+In r10 (``make signoff`` in a clean clone of commit ``2367d1d``, on the ECO layout with
+held wires) ``occ_bench: PASS`` for both 1.0 and 1.1. The 46 rows of the two layouts
+have the same request, edge and switch counts, the same shortest high phases at a
+switch and the same High, Low and Error columns; the shortest low phase at a switch
+differs by up to 0.08 ns (core, SS view, capture random: 2.4766 ns on 1.0, 2.4007 ns
+on 1.1) and elsewhere by 0.3 ps at most, far above the limit in every row.

@@ -9,6 +9,10 @@ only the touched logic moves. The RTL, model and bench changes are the patches i
 edits of ``scripts/eco_cones.py``), and the flow's stage 6 writes the final database, GDS
 and SPEF as the flow variant ``eco``.
 
+The figures below are those of r08 and r09. Run r10 (r10_both_releases.rst) supersedes
+them for release 1.1: the same change with the wires outside it held during routing,
+312 rerouted nets, SIGNOFF PASS for both releases from one clean ``make signoff``.
+
 Two runs carry the figures. r08 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh
 clone of commit ``e4bbb23`` with an empty build folder, from 01:17 to 03:32 UTC on 25
 December 2026: release 1.0 and then the ECO, each with its own checks and sign-off.
@@ -260,10 +264,11 @@ What failed on the way
      - slew and load repaired on the routed wires in every round, with a tenth in hand;
        a first try without the margin left ``eco_3344_/B2`` at 320.85 ps, and the
        stage's new guard stopped it
-   * - r08: the ECO's goal on rerouted nets
-     - ``nets_rerouted`` 450 against the bound of 400; the stage rerouted 185 nets and
-       the detailed router the others
-     - none yet; the item stands in ``signoff/pending`` with its figure
+   * - r08 and r09: the ECO's goal on rerouted nets
+     - ``nets_rerouted`` 450 (r08) and 454 (r09) against the bound of 400; the stage
+       rerouted 185 and 189 nets and the detailed router the others
+     - wires outside the change held as special wires while the change is routed
+       (commit ``666d4f2``); r10 counts 312 and passes the goal (r10_both_releases.rst)
 
 Not checked
 -----------

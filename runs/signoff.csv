@@ -20,16 +20,16 @@ usb4_decode_eco,bench_cycles,19872
 usb4_decode_eco,bench_latency_max_cycles,154
 usb4_decode_eco,bench_latency_spread_cycles,1
 usb4_decode_eco,bench_sustained_gbps,40
-usb4_decode_eco,cell_area_um2,14724.2
+usb4_decode_eco,cell_area_um2,14724.3
 usb4_decode_eco,core_area_um2,49145.8
 usb4_decode_eco,die_area_um2,51187.2
 usb4_decode_eco,excepted_endpoints,22058
 usb4_decode_eco,exceptions,30
-usb4_decode_eco,hold_slack_ns,0.00707
+usb4_decode_eco,hold_slack_ns,0.006996
 usb4_decode_eco,max_delays_ns,12.7112
 usb4_decode_eco,period_ns,0.7112
-usb4_decode_eco,power_mw,247.656
-usb4_decode_eco,setup_slack_ns,0.038355
+usb4_decode_eco,power_mw,247.661
+usb4_decode_eco,setup_slack_ns,0.0385
 usb4_decode_eco,synth_cells,76604
 usb4_decode_eco,timed_endpoints,167110
-usb4_decode_eco,wire_length_um,957840
+usb4_decode_eco,wire_length_um,957936
