@@ -632,8 +632,8 @@ stay where they were. What changes for the level above:
 ``make eco_views`` writes the views of 1.1 from the ECO layout into
 ``build/usb4_decode/results/asap7/usb4_decode/eco/views/`` and ``make eco_views_check`` reads
 them back as for 1.0. Clock insertion, skew, the exception read-back and the scan flush were
-run again on the ECO layout (``make eco_checks``), with the figures of the run record of the
-ECO. Both flags come out of configuration reads only, so no port timing changes.
+run again on the ECO layout (``make eco_checks``); their figures are in the record of run
+r10, which signed off both releases. Both flags come out of configuration reads only, so no port timing changes.
 
 Open items
 ----------

@@ -18,9 +18,11 @@ left out. The picture is made from the final GDS and DEF by
 
 ## Status
 
-Release 1.0 is signed off (run r07, below). Release 1.1, the header-error flags made as a
-functional ECO on the 1.0 layout, is described under Release 1.1 with the run it rests on.
-The 1.0 RTL is frozen (see below); the 1.1 changes are patches in `eco/`.
+Release 1.0 is signed off (run r07, below, and again in r10). Release 1.1, the
+header-error flags made as a functional ECO on the 1.0 layout, is signed off too: one
+`make signoff` from a clean clone of commit `2367d1d` gave SIGNOFF PASS for both
+configurations (run r10, under Release 1.1). The 1.0 RTL is frozen (see below); the 1.1
+changes are patches in `eco/`.
 
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
@@ -90,10 +92,10 @@ the commits after it add only run records, the recorded figures, documentation a
 ## Release 1.1
 
 Release 1.1 is the commit that adds this section's run figures. Its sources, flow,
-ECO stage and sign-off configuration are those of commit `a87f9a7`, on which run r09
-ran; the commits after it add run records, the recorded figures and documentation. It
-rests on r09 for 1.1 and on r08 for 1.0, and its sign-off verdict is SIGNOFF OPEN with
-one goal in `signoff/pending` (below).
+ECO stage, views and sign-off configuration are those of commit `2367d1d`, on which run
+r10 ran; the commits after it add run records, the recorded figures and documentation.
+It rests on r10 for both releases, with SIGNOFF PASS for each and `signoff/pending`
+empty (below).
 
 Release 1.1 adds two header-error flags, STATUS[8] for the dn parser and STATUS[9] for
 the up parser, set by a bad header while framed and cleared by a STATUS read, and
@@ -110,7 +112,8 @@ database of 1.0, which keeps the outline, pins, clock trees, scan chains and gri
   netlist: 73 cells and 2 flops. The stage places them with every released cell
   locked, stitches both flops into chain `scan_in[3]` (a chain of 1,477, so the longest
   grows only to 1,479), hangs them on the nearest `core_clk` leaves, reroutes only the
-  touched nets and repairs slew, load and setup (to a 20 ps margin) on the routed wires. The flow's stage 6 then writes the
+  touched nets, with every other wire held as a special wire so that the router cannot
+  move it, and repairs slew, load and setup (to a 20 ps margin) on the routed wires. The flow's stage 6 then writes the
   final database, GDS and SPEF as the flow variant `eco`.
 * `signoff/usb4_decode_eco.toml` includes the same locked limits, judges `[frozen]`
   against the 1.0 final DEF (ports, pins, pin order, outline, placement and clock tree,
@@ -122,49 +125,51 @@ database of 1.0, which keeps the outline, pins, clock trees, scan chains and gri
 
 ### Where release 1.1 stands
 
-r08 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `e4bbb23` with an
-empty build folder. It gave SIGNOFF PASS for 1.0 again (30 passed, every figure as in
-r07, the final DEF byte-equal to the working build's) and SIGNOFF FAIL for 1.1 on two
-items: two pins over the slew limit on new wires (mended in commit `bf8777b`) and 450
-rerouted nets against the ECO's bound of 400. r09 is `make eco_signoff
-SIGNOFF_ARGS=--record` in the same clone at commit `a87f9a7`, where the 1.0 stages were
-up to date by content and only the ECO and its sign-off ran again. It gave
-SIGNOFF OPEN for 1.1: 30 checks passed, `[frozen]` judged with no change outside the listed cells, and one goal open (`nets_rerouted` 454 against 400, in `signoff/pending`). A single `make signoff` of both releases from an empty build folder at
-the final commit has not run; r08 did so one commit of the ECO stage earlier.
+r10 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `2367d1d` with an
+empty build folder (2 hours 21 minutes): the 1.0 flow, views, checks and sign-off, then
+the ECO on that database, its views, checks and sign-off. It gave SIGNOFF PASS for 1.0
+(30 passed, the final DEF byte-equal to the working build's and every recorded figure
+as in r07) and SIGNOFF PASS for 1.1 (31 passed, `[frozen]` judged with no change outside
+the listed cells, every goal met). The earlier runs r08 and r09 of the ECO failed and
+stayed open on the rerouted-net goal (450 and 454 against 400), because the detailed
+router moved neighbours of the new wires; holding those wires brought it to 312.
 
-| Item | Release 1.0 (r08) | Release 1.1 (r09) |
+| Item | Release 1.0 (r10) | Release 1.1 (r10) |
 |---|---|---|
-| core_clk setup at SS, func and capture | +37.8 ps | +38.4 ps |
-| shift setup at SS | +405.0 ps | +404.2 ps |
-| hold at FF, every mode | +7.1 ps | +7.1 ps |
-| cells added, removed, moved | | 89, 16, 0 (goals 100, 18, 0) |
-| nets rerouted | | 454 (goal 400, pending) |
+| core_clk setup at SS, func and capture | +37.8 ps | +38.5 ps |
+| shift setup at SS | +405.0 ps | +403.7 ps |
+| hold at FF, every mode | +7.1 ps | +7.0 ps |
+| cells added, removed, moved | | 90, 16, 0 (goals 100, 18, 0) |
+| nets rerouted | | 312 (goal 400) |
 | [frozen]: ports, pins, pin order, outline, placement, clock tree | | no change (16 removed cells and 2 new flops listed) |
 | static IR drop | 1.89% VDD, 1.97% VSS | 1.89% VDD, 1.97% VSS |
-| power on the workload | 247.7 mW | 247.7 mW |
+| power on the workload | 247.6 mW | 247.7 mW |
 | bench, coverage | 17 runs; 100% lines and branches | 17 runs with the new cases; 100% lines and branches |
 | mutants | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | planted faults caught | 2 of 2 | 5 of 5 (3 in the new logic) |
 | longest scan chain | 1,478 | 1,479 (`scan_in[3]`) |
-| own checks (insertion, skew, SLVT, scan flush, exceptions, views, OCC bench, equivalence) | pass | pass (working build and r09) |
+| own checks (insertion, skew, SLVT, scan flush, exceptions, views, OCC bench; equivalence on 1.1) | pass | pass |
+| four-state reset check on the final netlist | unknown start fails (listed miss), two-state starts pass | the same |
 
 Figures of 1.1 are in `runs/signoff.csv` under `usb4_decode_eco` and in
-`runs/r08_functional_eco.rst`, with the layout's before-and-after timing by mode and
-corner, the frozen check's lines and what failed on the way. Weaknesses of 1.1 beyond
+`runs/r10_both_releases.rst`, with the layout's before-and-after timing by mode and
+corner, the frozen check's lines, the own checks and what failed on the way;
+`runs/r08_functional_eco.rst` gives the method and the earlier runs r08 and r09. Weaknesses of 1.1 beyond
 those of 1.0:
 
-* `nets_rerouted` is over its bound and stands in `signoff/pending`: the detailed router
-  moves neighbours of the new wires, about one and a half times as many nets as the
-  stage reroutes.
+* 106 neighbours still change their wiring (of 312 rerouted nets): the nets left
+  free for pin access beside the new cells and those that the incremental global route
+  moves around its overflow. The ECO's second routing try, with wider freeing, ran only
+  once, in a scratch copy of the stage made to need it; r10 did not need it.
 * The mutants that sign-off draws fall outside the new logic, so three planted faults
   in it (a flag lost on the cycle of a read, flags cleared by a receive reset, the old
   ID) stand for mutants there; the bench catches each.
 * The cut points of the cones are accepted on 512 random patterns in both netlists;
   the proof is the equivalence of the final netlist with the patched RTL.
 
-![ECO layout of release 1.1: the 89 added cells in green, the 16 removed ones in purple](doc/images/eco_layout.png)
+![ECO layout of release 1.1 (r10): the 90 added cells in green, the 16 removed ones in purple](doc/images/eco_layout.png)
 
-The ECO layout of 1.1 (`make eco_picture`): added cells in green, removed ones in purple
+The ECO layout of 1.1, run r10 (`make eco_picture`): added cells in green, removed ones in purple
 at their 1.0 places. The bad-header logic sits beside the two parsers on the west side,
 the read-data and STATUS decode beside the configuration port in the middle, and the two
 flag registers between them.
@@ -224,7 +229,7 @@ whole sign-off of 1.0. It then does the same for release 1.1 on the ECO layout
 (`make eco_signoff`: the ECO, its views and read-back, `make eco_checks`, the OCC
 testbench and the four-state check on the ECO netlist, equivalence with the patched RTL,
 and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--record`
-it writes both runs' figures to `runs/signoff.csv`. It took 2 hours 15 minutes in r08 and needs up to
+it writes both runs' figures to `runs/signoff.csv`. It took 2 hours 21 minutes in r10 and needs up to
 36 GB. Build results go to `build/`, which may be a link to a cache folder.
 
 CI also runs sign-off's function checks of release 1.1 on the patched copies
