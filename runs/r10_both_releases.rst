@@ -6,7 +6,7 @@ an empty build folder, from 06:05 to 08:26 UTC on 25 December 2026 (2 hours 21 m
 8 threads a tool): the 1.0 flow, its views, checks and sign-off, then the ECO of release
 1.1 on that 1.0 database, its views, checks and sign-off. It gave SIGNOFF PASS for both
 configurations. The same clone and build then ran ``signoff run
-signoff/usb4_decode_eco.toml --release`` (results below).
+signoff/usb4_decode_eco.toml --release`` (below).
 
 What changed since r09
 ----------------------
@@ -217,8 +217,8 @@ Own checks in r10
 Release bars
 ------------
 
-``signoff run signoff/usb4_decode_eco.toml --release`` on the r10 clone and build:
-RELEASE_RESULT.
+``signoff run signoff/usb4_decode_eco.toml --release`` on the r10 clone and build, with
+its own output folder: started at 08:27 UTC; its verdict is not in this record yet.
 
 What failed on the way
 ----------------------
