@@ -218,7 +218,17 @@ Release bars
 ------------
 
 ``signoff run signoff/usb4_decode_eco.toml --release`` on the r10 clone and build, with
-its own output folder: started at 08:27 UTC; its verdict is not in this record yet.
+its own output folder (08:27 to 09:17 UTC)::
+
+   PASS  frozen       7 of 7 items passed, 756 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 350 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS usb4_decode_eco: 32 passed; not applicable: antenna, levels
+
+The record check compared every figure with the rows of ``runs/signoff.csv`` that r10
+wrote ("0 figures are not in runs/signoff.csv", "0 recorded figures were not
+measured"). The release bars of 1.0 were run in r07 and not again in r10.
 
 What failed on the way
 ----------------------

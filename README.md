@@ -130,7 +130,10 @@ empty build folder (2 hours 21 minutes): the 1.0 flow, views, checks and sign-of
 the ECO on that database, its views, checks and sign-off. It gave SIGNOFF PASS for 1.0
 (30 passed, the final DEF byte-equal to the working build's and every recorded figure
 as in r07) and SIGNOFF PASS for 1.1 (31 passed, `[frozen]` judged with no change outside
-the listed cells, every goal met). The earlier runs r08 and r09 of the ECO failed and
+the listed cells, every goal met). The release bars of 1.1 (`signoff run
+signoff/usb4_decode_eco.toml --release` on the same clone and build) then gave SIGNOFF
+PASS as well, with every figure within the bounds of the rows that r10 recorded in
+`runs/signoff.csv`. The earlier runs r08 and r09 of the ECO failed and
 stayed open on the rerouted-net goal (450 and 454 against 400), because the detailed
 router moved neighbours of the new wires; holding those wires brought it to 312.
 
