@@ -142,9 +142,11 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 is built, checked and signed off first, then release 1.1 on top of it.
+# Release 1.0 is built, checked and signed off first, then release 1.1 on top of it, then release
+# 1.2, and last the recovery reports of 1.1 and 1.2 from their sign-off runs.
 .PHONY: signoff_1.0
-signoff: signoff_1.0 eco_signoff
+signoff: signoff_1.0 eco_signoff signoff_1.2
+	$(MAKE) --no-print-directory recovery_reports
 
 signoff_1.0: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -168,19 +170,25 @@ checks: clock_cts clock_final vt_share scan_flush exceptions
 # intended ones (tests/cases/scan_chains_swapped.txt makes it fail).
 EXCEPTION_RUNS := func:slow shift:slow capture:slow capture:fast
 EXCEPTIONS_DIR ?= $(WORK)/exceptions
-exceptions: $(FINAL_NETLIST) $(FINAL_SPEF)
-	@mkdir -p $(EXCEPTIONS_DIR)
+
+# $(1) netlist, $(2) SPEF, $(3) chain report, $(4) folder
+define exception_paths
+	@mkdir -p $(4)
 	@for run in $(EXCEPTION_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
-	    CHECK_CHAINS=$(CHAIN_REPORT) sta -no_init -threads 1 -exit scripts/exception_paths.tcl \
-	    > $(EXCEPTIONS_DIR)/$${mode}_$${corner}.log 2>&1 & \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(1) CHECK_SPEF=$(2) \
+	    CHECK_CHAINS=$(3) sta -no_init -threads 1 -exit scripts/exception_paths.tcl \
+	    > $(4)/$${mode}_$${corner}.log 2>&1 & \
 	done; wait
 	@for run in $(EXCEPTION_RUNS); do \
-	  log=$(EXCEPTIONS_DIR)/$$(echo $$run | tr : _).log; \
+	  log=$(4)/$$(echo $$run | tr : _).log; \
 	  grep -q "exception_paths: done" $$log || { tail -20 $$log; echo "exceptions: $$run FAIL"; exit 1; }; \
 	  echo "exceptions: $$run pass"; \
 	done
+endef
+
+exceptions: $(FINAL_NETLIST) $(FINAL_SPEF)
+	$(call exception_paths,$(FINAL_NETLIST),$(FINAL_SPEF),$(CHAIN_REPORT),$(EXCEPTIONS_DIR))
 
 clock_cts: $(CTS_LAYOUT)
 	$(call clock_report,$(CTS_LAYOUT),)
@@ -400,3 +408,193 @@ eco_signoff_inputs: $(ECO_RESULTS)/6_final.gds eco_source eco_views eco_views_ch
 
 eco_signoff: eco_signoff_inputs
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+# RELEASE 1.2: POWER AND AREA RECOVERY
+# A new implementation of the 1.1 function. Its sources are a copy of rtl/, model/ and tb/ with the
+# patches of 1.1 and then those of 1.2; its layout is a flow variant of its own from synthesis on,
+# with the settings, constraints and hooks under release_1.2/, so that 1.0 and 1.1 build as before.
+R12_PATCHES := $(ECO_PATCHES) release_1.2/rtl.patch
+R12_SOURCE := $(WORK)/r12_source
+R12_RESULTS := $(WORK)/results/asap7/$(DESIGN)/r12
+R12_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/r12
+R12_LOGS := $(WORK)/logs/asap7/$(DESIGN)/r12
+R12_CONFIG := signoff/$(DESIGN)_1.2.toml
+R12_RTL_FILES = $(addprefix $(R12_SOURCE)/,$(RTL_FILES))
+R12_CONSTRAINTS := $(wildcard release_1.2/constraints/*.sdc)
+R12_FLOW_CONFIG := release_1.2/config.mk $(wildcard release_1.2/flow/*.tcl) tools/hold_repair.tcl $(FLOW_CONFIG)
+R12_FLOW_SETTINGS = FLOW_VARIANT=r12 DESIGN_CONFIG=$(abspath release_1.2/config.mk)
+R12_FLOW = $(FLOW) $(R12_FLOW_SETTINGS)
+
+.PHONY: r12_source r12_synth r12_layout r12_gds r12_views r12_views_check r12_views_commit r12_checks \
+  r12_function r12_occ_bench r12_xcheck r12_equivalence r12_hold_buffers r12_signoff r12_signoff_inputs \
+  r12_picture signoff_1.2
+
+r12_source_INPUTS = $(eco_source_INPUTS) release_1.2/rtl.patch
+r12_synth_INPUTS = $(synth_INPUTS) $(R12_PATCHES) $(R12_CONSTRAINTS)
+r12_floorplan_INPUTS = $(R12_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(R12_CONSTRAINTS) $(R12_FLOW_CONFIG) flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+r12_place_INPUTS = $(R12_RESULTS)/2_floorplan.odb $(R12_FLOW_CONFIG) flow/scan_stitch.tcl flow/port_buffers.tcl \
+  flow/place_post.tcl flow/report_timing.tcl
+r12_cts_INPUTS = $(R12_RESULTS)/3_place.odb $(R12_FLOW_CONFIG) $(CONSTRAINTS) $(R12_CONSTRAINTS) flow/cts_pre.tcl \
+  flow/cts_post.tcl release_1.2/flow/cts_pre.tcl release_1.2/flow/cts_post.tcl flow/scan_clock.tcl \
+  flow/clock_balance.tcl flow/report_timing.tcl
+r12_route_INPUTS = $(R12_RESULTS)/4_cts.odb $(R12_FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl
+r12_eco_INPUTS = $(R12_RESULTS)/5_3_fillcell.odb $(R12_FLOW_CONFIG) $(CONSTRAINTS) $(R12_CONSTRAINTS) flow/eco.tcl \
+  flow/clock_balance.tcl flow/port_buffers.tcl flow/route.tcl flow/report_timing.tcl
+r12_final_INPUTS = $(R12_RESULTS)/5_route.odb $(R12_FLOW_CONFIG)
+
+$(STAMPS)/r12_synth.sum: $(R12_SOURCE)/design.json
+$(STAMPS)/r12_floorplan.sum: $(R12_RESULTS)/1_synth.odb
+$(STAMPS)/r12_place.sum: $(R12_RESULTS)/2_floorplan.odb
+$(STAMPS)/r12_cts.sum: $(R12_RESULTS)/3_place.odb
+$(STAMPS)/r12_route.sum: $(R12_RESULTS)/4_cts.odb
+$(STAMPS)/r12_eco.sum: $(R12_RESULTS)/5_3_fillcell.odb
+$(STAMPS)/r12_final.sum: $(R12_RESULTS)/5_route.odb
+
+# SOURCES OF 1.2
+r12_source: $(R12_SOURCE)/design.json
+
+$(R12_SOURCE)/design.json: $(STAMPS)/r12_source.sum
+	rm -rf $(R12_SOURCE); mkdir -p $(R12_SOURCE)
+	cp -r rtl model tb $(R12_SOURCE)/
+	for patch in $(R12_PATCHES); do patch -s -p1 -d $(R12_SOURCE) < $$patch || exit 1; done
+	patch -s -p1 -o - design.json < eco/design.patch > $@.new
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(R12_SOURCE)/\1/#' $@.new > $@ && rm $@.new
+
+# SYNTHESIS AND LAYOUT OF 1.2
+r12_synth: $(R12_RESULTS)/1_2_yosys.v
+
+$(R12_RESULTS)/1_2_yosys.v: private SYNTH_RTL = $(R12_RTL_FILES)
+$(R12_RESULTS)/1_2_yosys.v: private SYNTH_NETLIST = $(R12_RESULTS)/1_2_yosys.v
+$(R12_RESULTS)/1_2_yosys.v: private SYNTH_REPORTS = $(R12_REPORTS)/synth
+$(R12_RESULTS)/1_2_yosys.v: private LOG_DIR = $(R12_LOGS)
+$(R12_RESULTS)/1_2_yosys.v: $(STAMPS)/r12_synth.sum
+	$(run_synthesis)
+	echo "source $(abspath release_1.2/constraints/func.sdc)" > $(R12_RESULTS)/1_2_yosys.sdc
+	@cat $(R12_REPORTS)/synth/synth_units.txt
+
+$(R12_RESULTS)/1_synth.odb: $(R12_RESULTS)/1_2_yosys.v
+	$(R12_FLOW) do-1_synth
+
+$(R12_RESULTS)/2_floorplan.odb: $(STAMPS)/r12_floorplan.sum
+	$(R12_FLOW) do-floorplan
+
+$(R12_RESULTS)/3_place.odb: $(STAMPS)/r12_place.sum
+	$(R12_FLOW) do-place
+
+$(R12_RESULTS)/4_cts.odb: $(STAMPS)/r12_cts.sum
+	$(R12_FLOW) do-cts
+
+$(R12_RESULTS)/5_3_fillcell.odb: $(STAMPS)/r12_route.sum
+	$(R12_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(R12_RESULTS)/5_route.odb: $(STAMPS)/r12_eco.sum
+	$(R12_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+$(R12_RESULTS)/6_final.def: $(STAMPS)/r12_final.sum
+	$(R12_FLOW) do-finish
+
+$(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/6_final.def
+	$(R12_FLOW) do-gds
+
+$(R12_RESULTS)/6_final.odb $(R12_RESULTS)/6_final.v $(R12_RESULTS)/6_final.spef: $(R12_RESULTS)/6_final.def
+
+r12_layout: $(R12_RESULTS)/6_final.def
+r12_gds: $(R12_RESULTS)/6_final.gds
+
+# VIEWS OF 1.2
+# Written and read back as for 1.0, and committed under views/1.2/.
+R12_VIEWS_DIR := $(R12_RESULTS)/views
+
+r12_views: $(R12_VIEWS_DIR)/$(DESIGN).gds
+
+$(R12_VIEWS_DIR)/$(DESIGN).gds: private VIEWS_DIR = $(R12_VIEWS_DIR)
+$(R12_VIEWS_DIR)/$(DESIGN).gds: private LOG_DIR = $(R12_LOGS)
+$(R12_VIEWS_DIR)/$(DESIGN).gds: private FLOW_OVERRIDES = $(R12_FLOW_SETTINGS)
+$(R12_VIEWS_DIR)/$(DESIGN).gds: $(R12_RESULTS)/6_final.def $(R12_RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS) \
+  $(R12_CONSTRAINTS)
+	$(write_views)
+	cp $(R12_RESULTS)/6_final.gds $@
+
+r12_views_commit: r12_views
+	mkdir -p views/1.2
+	cp $(addprefix $(R12_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/1.2/
+
+r12_views_check: private CHECK_VIEWS_DIR = $(R12_VIEWS_DIR)
+r12_views_check: private RESULTS = $(R12_RESULTS)
+r12_views_check: private VIEWS_CHECK_DIR = $(WORK)/r12_views_check
+r12_views_check: r12_views
+	$(check_views)
+
+# CHECKS ON THE 1.2 LAYOUT
+# The checks of 1.0, on the tree after it is built and on the final layout. They read the
+# constraints of 1.0, which differ from those of 1.2 only in the output slew limit.
+r12_checks: private CHECK_DIR = $(WORK)/r12_checks
+r12_checks: $(R12_RESULTS)/6_final.def
+	$(call clock_report,$(R12_RESULTS)/4_cts.odb,)
+	$(call clock_report,$(R12_RESULTS)/6_final.odb,$(R12_RESULTS)/6_final.spef)
+	$(call vt_share,$(R12_RESULTS)/6_final.odb)
+	$(call scan_flush,$(R12_RESULTS)/6_final.v,$(R12_REPORTS)/scan_chains.txt)
+	$(call exception_paths,$(R12_RESULTS)/6_final.v,$(R12_RESULTS)/6_final.spef,$(R12_REPORTS)/scan_chains.txt,$(WORK)/r12_exceptions)
+
+r12_occ_bench: $(R12_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(R12_RESULTS)/6_final.v OCC_LAYOUT=$(R12_RESULTS)/6_final.odb \
+	  OCC_SPEF=$(R12_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/r12_occ_bench
+
+# The handshake registers of the crossing FIFOs have a reset in 1.2, so the check from unknown flops
+# must pass here, unlike on 1.0 and 1.1.
+r12_xcheck: $(R12_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(R12_RESULTS)/6_final.v XCHECK_DIR=$(WORK)/r12_xcheck/unknown
+	@for start in $(XCHECK_STARTS); do \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(R12_RESULTS)/6_final.v XCHECK_START=$$start \
+	    XCHECK_DIR=$(WORK)/r12_xcheck/$$(echo $$start | tr : _) || exit 1; \
+	done
+
+r12_equivalence: private SYNTH_RTL = $(R12_RTL_FILES)
+r12_equivalence: private SYNTH_REPORTS = $(R12_REPORTS)/synth
+r12_equivalence: private EQUIV_DIR = $(WORK)/r12_equivalence
+r12_equivalence: $(R12_RESULTS)/6_final.def $(R12_SOURCE)/design.json
+	$(call check_equivalence,$(R12_RESULTS)/6_final.v)
+
+r12_picture: $(R12_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.def
+	PICTURE_GDS=$(R12_RESULTS)/6_final.gds PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_PNG=doc/images/layout_1.2.png \
+	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
+
+# SIGN-OFF OF RELEASE 1.2
+signoff_1.2: r12_signoff
+
+r12_function: r12_source
+	signoff run $(R12_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/r12_function
+
+r12_signoff_inputs: $(R12_RESULTS)/6_final.gds r12_source r12_views r12_views_check r12_checks r12_occ_bench r12_xcheck \
+  r12_equivalence hold_buffers
+
+r12_signoff: r12_signoff_inputs
+	signoff run $(R12_CONFIG) $(SIGNOFF_ARGS)
+
+# RECOVERY REPORT
+# Power by group and domain from sign-off's power table and activity, cells and area by class, hold
+# buffers by endpoint class and macro accesses, for the final layout of 1.1 and of 1.2. The hold
+# buffers of 1.2 are held to at most 2,600 in all and 300 on the receive inputs, unless
+# signoff/pending lists the limit as open.
+RECOVERY_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+RECOVERY_MACRO_MW := fakeram_256x128=5.0 fakeram_256x64=3.0 fakeram7_256x34=2.0 fakeregfile_32x46=1.0
+HOLD_LIMITS := --hold-max 2600 --receive-hold-max 300 --pending signoff/pending
+
+# $(1) results folder, $(2) sign-off folder or empty, $(3) report name, $(4) more arguments
+define recovery_report
+	python3 scripts/recovery_report.py --netlist $(1)/6_final.v --def $(1)/6_final.def --lef $(RECOVERY_LEFS) \
+	  $(if $(2),--power $(2)/power/instances.tsv --activity $(2)/activity/activity.tcl --figures $(2)/report.json) \
+	  $(addprefix --macro-mw ,$(RECOVERY_MACRO_MW)) --json $(WORK)/$(3).json $(4) > $(WORK)/$(3).txt; \
+	status=$$?; grep '^recovery_report:' $(WORK)/$(3).txt; exit $$status
+endef
+
+.PHONY: hold_buffers recovery_reports
+hold_buffers: $(ECO_RESULTS)/6_final.def $(R12_RESULTS)/6_final.def
+	$(call recovery_report,$(ECO_RESULTS),,hold_buffers_1.1,)
+	$(call recovery_report,$(R12_RESULTS),,hold_buffers_1.2,$(HOLD_LIMITS))
+
+recovery_reports:
+	$(call recovery_report,$(ECO_RESULTS),$(BUILD)/signoff/usb4_decode_eco,recovery_1.1,)
+	$(call recovery_report,$(R12_RESULTS),$(BUILD)/signoff/usb4_decode_1.2,recovery_1.2,$(HOLD_LIMITS))
