@@ -421,7 +421,7 @@ R12_LOGS := $(WORK)/logs/asap7/$(DESIGN)/r12
 R12_CONFIG := signoff/$(DESIGN)_1.2.toml
 R12_RTL_FILES = $(addprefix $(R12_SOURCE)/,$(RTL_FILES))
 R12_CONSTRAINTS := $(wildcard release_1.2/constraints/*.sdc)
-R12_FLOW_CONFIG := release_1.2/config.mk $(wildcard release_1.2/flow/*.tcl) tools/hold_repair.tcl $(FLOW_CONFIG)
+R12_FLOW_CONFIG := release_1.2/config.mk $(FLOW_CONFIG)
 R12_FLOW_SETTINGS = FLOW_VARIANT=r12 DESIGN_CONFIG=$(abspath release_1.2/config.mk)
 R12_FLOW = $(FLOW) $(R12_FLOW_SETTINGS)
 
@@ -432,15 +432,17 @@ R12_FLOW = $(FLOW) $(R12_FLOW_SETTINGS)
 r12_source_INPUTS = $(eco_source_INPUTS) release_1.2/rtl.patch
 r12_synth_INPUTS = $(synth_INPUTS) $(R12_PATCHES) $(R12_CONSTRAINTS)
 r12_floorplan_INPUTS = $(R12_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(R12_CONSTRAINTS) $(R12_FLOW_CONFIG) flow/pins.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/route.tcl release_1.2/flow/route.tcl tools/hold_repair.tcl
 r12_place_INPUTS = $(R12_RESULTS)/2_floorplan.odb $(R12_FLOW_CONFIG) flow/scan_stitch.tcl flow/port_buffers.tcl \
   flow/place_post.tcl flow/report_timing.tcl
 r12_cts_INPUTS = $(R12_RESULTS)/3_place.odb $(R12_FLOW_CONFIG) $(CONSTRAINTS) $(R12_CONSTRAINTS) flow/cts_pre.tcl \
-  flow/cts_post.tcl release_1.2/flow/cts_pre.tcl release_1.2/flow/cts_post.tcl flow/scan_clock.tcl \
-  flow/clock_balance.tcl flow/report_timing.tcl
-r12_route_INPUTS = $(R12_RESULTS)/4_cts.odb $(R12_FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl
+  flow/cts_post.tcl release_1.2/flow/cts_pre.tcl release_1.2/flow/cts_post.tcl release_1.2/flow/scan_order.tcl \
+  tools/hold_repair.tcl flow/scan_clock.tcl flow/clock_balance.tcl flow/report_timing.tcl
+r12_route_INPUTS = $(R12_RESULTS)/4_cts.odb $(R12_FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl \
+  release_1.2/flow/grt_pre.tcl tools/hold_repair.tcl
 r12_eco_INPUTS = $(R12_RESULTS)/5_3_fillcell.odb $(R12_FLOW_CONFIG) $(CONSTRAINTS) $(R12_CONSTRAINTS) flow/eco.tcl \
-  flow/clock_balance.tcl flow/port_buffers.tcl flow/route.tcl flow/report_timing.tcl
+  flow/clock_balance.tcl flow/port_buffers.tcl flow/route.tcl release_1.2/flow/route.tcl tools/hold_repair.tcl \
+  flow/report_timing.tcl
 r12_final_INPUTS = $(R12_RESULTS)/5_route.odb $(R12_FLOW_CONFIG)
 
 $(STAMPS)/r12_synth.sum: $(R12_SOURCE)/design.json

@@ -1,4 +1,5 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+export RELEASE_HOOKS = $(PROJECT_DIR)/release_1.2/flow
 RELEASE_DIR := $(PROJECT_DIR)/release_1.2
 
 # CONSTRAINTS
@@ -7,6 +8,13 @@ export SDC_FILE = $(RELEASE_DIR)/constraints/func.sdc
 export MODE_SDC_FUNC = $(RELEASE_DIR)/constraints/func.sdc
 export MODE_SDC_SHIFT = $(RELEASE_DIR)/constraints/shift.sdc
 export MODE_SDC_CAPTURE = $(RELEASE_DIR)/constraints/capture.sdc
+
+# FLOORPLAN
+# The outline of release 1.0, given as such: from the utilization the slightly larger netlist of
+# 1.2 gave a die of 276.08 x 185.50 um, over the specification's die area and with every pin moved.
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 276.009 185.455
+export CORE_AREA = 2.16 2.16 273.834 183.06
 
 # HOLD CELLS
 # The platform bars every cell with xp in its name. The delay cells HB1xp67 to HB4xp67 are freed
@@ -28,11 +36,6 @@ export FASTROUTE_TCL = $(RELEASE_DIR)/flow/route.tcl
 export PRE_CTS_TCL = $(RELEASE_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(RELEASE_DIR)/flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 3
-
-# GLOBAL ROUTE
-# After repair, cells with setup slack to spare are made smaller or slower for area and power:
-# repair buffers alone took 639 um2 and 7,699 cells in the first layout of 1.2.
-export RECOVER_POWER = 100
 
 # ECO ON THE ROUTED LAYOUT
 export ECO_HOLD_MARGIN = 3

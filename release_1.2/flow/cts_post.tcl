@@ -53,4 +53,6 @@ foreach entry $::macro_clock_gates {
 }
 puts "Clock tree: $joined macro clock gates driven from the register tree"
 
+source $::env(RELEASE_HOOKS)/scan_order.tcl
+
 source $::env(HOOKS_DIR)/cts_post.tcl

@@ -12,3 +12,4 @@ foreach mode {shift capture} {
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
 }
 set_mode func
+
