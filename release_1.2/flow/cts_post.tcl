@@ -22,9 +22,11 @@ proc gate_parent_leaves {net} {
 }
 
 # MACRO CLOCK GATES ON THE REGISTER TREE
-# Each gate hangs on the parent net of the leaf buffer nearest to it, as a leaf buffer of its own,
-# so its macro is clocked about one gate delay after the registers around it, as the free macros
-# are through their own buffers.
+# Each gate hangs on the parent net of the leaf buffer nearest to it, as a leaf buffer of its own.
+# As ICGx2 it took 72 ps at SS into the 25 fF of a macro clock pin, with a 102 ps edge, and clocked
+# the macros up to 49 ps after the registers (core_clk skew 81 ps in r12c), so it becomes ICGx5,
+# about 40 ps there, a leaf buffer's delay.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set joined 0
 foreach entry $::macro_clock_gates {
   lassign $entry inst_name root_name
@@ -49,6 +51,7 @@ foreach entry $::macro_clock_gates {
     }
   }
   [$gate findITerm CLK] connect $parent
+  $gate swapMaster $gate_master
   incr joined
 }
 puts "Clock tree: $joined macro clock gates driven from the register tree"
