@@ -142,10 +142,21 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 is built, checked and signed off first, then release 1.1 on top of it, then release
-# 1.2, and last the recovery reports of 1.1 and 1.2 from their sign-off runs.
+# Release 1.0 is built, checked and signed off, then release 1.1 on top of it. Release 1.2 shares
+# nothing with them up to its sign-off, so its flow and checks run meanwhile in a make of their own,
+# logged in release_1.2.log. Its sign-off comes last, because the faults of every configuration use
+# one build folder, and then the recovery reports of 1.1 and 1.2 from their sign-off runs.
 .PHONY: signoff_1.0
-signoff: signoff_1.0 eco_signoff signoff_1.2
+signoff:
+	@mkdir -p $(WORK)
+	@$(MAKE) --no-print-directory r12_signoff_inputs > $(WORK)/release_1.2.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff_1.0 eco_signoff; status=$$?; \
+	wait $$release; release_status=$$?; \
+	echo "release 1.2 flow and checks, exit $$release_status (log $(WORK)/release_1.2.log):"; \
+	grep -E '^(views_check|clock_report|vt_share|scan_flush|exceptions|occ_bench|xcheck|equivalence|recovery_report):' \
+	  $(WORK)/release_1.2.log | tail -60; \
+	[ $$status -eq 0 ] && [ $$release_status -eq 0 ]
+	signoff run $(R12_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory recovery_reports
 
 signoff_1.0: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench
@@ -244,11 +255,12 @@ check_flow: $(RESULTS)/6_final.def
 	  --drc-report $(REPORTS)/5_route_drc.rpt
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks for both releases, the 1.0 layout through detailed routing with the
-# four-state check of its netlist, the placed design held to the floorplan, the early constraint
-# check on the placed DEF and equivalence of the last netlist with the RTL. The layout of the 1.1
-# ECO runs in make signoff.
-ci: function eco_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early equivalence
+# Sign-off's function checks for all three releases, the 1.0 layout through detailed routing with
+# the four-state check of its netlist, the placed design held to the floorplan, the early constraint
+# check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
+# ECO and of release 1.2 run in make signoff.
+ci: function eco_function r12_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
+  equivalence
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def
@@ -593,8 +605,7 @@ define recovery_report
 endef
 
 .PHONY: hold_buffers recovery_reports
-hold_buffers: $(ECO_RESULTS)/6_final.def $(R12_RESULTS)/6_final.def
-	$(call recovery_report,$(ECO_RESULTS),,hold_buffers_1.1,)
+hold_buffers: $(R12_RESULTS)/6_final.def
 	$(call recovery_report,$(R12_RESULTS),,hold_buffers_1.2,$(HOLD_LIMITS))
 
 recovery_reports:

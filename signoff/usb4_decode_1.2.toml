@@ -155,13 +155,13 @@ built = "build/usb4_decode/results/asap7/usb4_decode/r12/views/usb4_decode_fast.
 # from the build of 1.2 instead of building the flow again in their own folder.
 [[fault]]
 patch = "tests/faults/occ_scan_enable_unqualified.patch"
-command = "make -s occ_bench BUILD=build/fault OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.spef"
+command = "make -s occ_bench BUILD=build/fault_1.2 OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.spef"
 needs = ["build/usb4_decode/results/asap7/usb4_decode/r12/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/r12/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/r12/6_final.spef"]
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/occ_third_capture_pulse.patch"
-command = "make -s occ_bench BUILD=build/fault OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.spef"
+command = "make -s occ_bench BUILD=build/fault_1.2 OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/r12/6_final.spef"
 needs = ["build/usb4_decode/results/asap7/usb4_decode/r12/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/r12/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/r12/6_final.spef"]
 says = "BENCH FAIL"
 
