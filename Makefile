@@ -570,8 +570,14 @@ r12_equivalence: private EQUIV_DIR = $(WORK)/r12_equivalence
 r12_equivalence: $(R12_RESULTS)/6_final.def $(R12_SOURCE)/design.json
 	$(call check_equivalence,$(R12_RESULTS)/6_final.v)
 
+# The picture of 1.2 marks the hold cells in green and the macro clock gates in purple.
 r12_picture: $(R12_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.def
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { print "added", $$2, $$3 } \
+	  inside && $$1 == "-" && $$2 ~ /clock_gate\.u_cell$$/ { print "removed", $$2, $$3 }' \
+	  $(R12_RESULTS)/6_final.def > $(R12_REPORTS)/picture_cells.txt
 	PICTURE_GDS=$(R12_RESULTS)/6_final.gds PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_PNG=doc/images/layout_1.2.png \
+	  PICTURE_CHANGES=$(R12_REPORTS)/picture_cells.txt PICTURE_START_DEF=$(R12_RESULTS)/6_final.def \
 	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
 
 # SIGN-OFF OF RELEASE 1.2

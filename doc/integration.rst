@@ -635,6 +635,54 @@ them back as for 1.0. Clock insertion, skew, the exception read-back and the sca
 run again on the ECO layout (``make eco_checks``); their figures are in the record of run
 r10, which signed off both releases. Both flags come out of configuration reads only, so no port timing changes.
 
+Release 1.2
+-----------
+
+Release 1.2 carries the function of 1.1 in a new layout with less power, from synthesis on
+(runs r11 and r12 in ``runs/``). The port functions, port budgets and timing exceptions are
+those of 1.1. What changes for the level above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Outline and pins
+     - 276.009 x 185.455 um; pins on M4 (west, east) and M5 (south)
+     - the same outline, layers and edge regions; pin positions inside the regions moved,
+       so the LEF differs (``views/1.2/usb4_decode.lef``)
+   * - Liberty
+     - ``views/1.1/``
+     - ``views/1.2/usb4_decode_slow.lib``, ``views/1.2/usb4_decode_fast.lib``
+   * - Output slew
+     - no limit (out_trig_hit 167 ps in r07)
+     - at most 80 ps on every output
+   * - Clock insertion and skew at SS, core_clk
+     - 297.5 and 25.1 ps
+     - 325.7 and 45.4 ps; the macros are clocked through their own clock gates
+   * - Clock insertion and skew at SS, rx_clk and shift
+     - 182.4 and 22.5 ps, 338.8 and 44.0 ps (1.0)
+     - 173.6 and 13.5 ps, 365.4 and 45.4 ps
+   * - Power on the workload at TT
+     - 247.7 mW, 177.2 mW of it in the macros
+     - 182.3 mW, 112.9 mW of it in the macros
+   * - Static IR drop with the block's own straps as sources
+     - 1.89% VDD, 1.97% VSS
+     - 1.28% VDD, 1.33% VSS
+   * - Scan chains
+     - 16 chains, longest 1,479
+     - 16 chains with the same flops, lengths, ports and last flops as 1.0, in a new order
+       inside each chain, so patterns must be generated again
+   * - Reset
+     - the crossing FIFO handshake registers start unknown in gate simulation
+     - they are reset, and every control output is known after reset from unknown flops
+
+The clock figures come from ``make clock_final`` on r12d and the power and drop from its
+sign-off run. The rx_clk and shift figures of 1.1 were not measured apart from 1.0's, and the
+ECO kept the trees of 1.0. A top that balanced its clocks to the insertion of 1.0 or 1.1 must
+take the 28 ps later core_clk of 1.2 into account.
+
 Open items
 ----------
 

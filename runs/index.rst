@@ -128,3 +128,53 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,718 / 14,724
      - r10_both_releases.rst
+   * - r11
+     - 5c802f8
+     - recovery report on the 1.1 layout of r10 (power, area, hold cells, macro accesses)
+     - +38.5
+     - 0
+     - +7.0
+     -
+     -
+     - 14,724
+     - r11_recovery_report.rst
+   * - r12a
+     - b7a27c2
+     - 1.2 flow, working build: ECO round's own timing
+     - -0.3
+     - -0.3
+     - +8.9
+     -
+     - 0
+     - 14,534
+     - r12_recovery.rst
+   * - r12b
+     - 2bb4cfa (before the outline)
+     - 1.2 flow, working build: ECO round's own timing
+     - +31.3
+     - 0
+     - +3.3
+     -
+     - 0
+     - 14,430
+     - r12_recovery.rst
+   * - r12c
+     - 2bb4cfa
+     - 1.2 flow, working build: fails the own clock check (core_clk skew 80.8 ps)
+     - +36.3
+     - 0
+     - +3.0
+     -
+     - 0
+     - 14,439
+     - r12_recovery.rst
+   * - r12d
+     - d4e9029
+     - 1.2 flow and sign-off, working build: SIGNOFF OPEN (goals: cell area)
+     - +33.0
+     - 0
+     - +0.9
+     -
+     - 0
+     - 14,435
+     - r12_recovery.rst

@@ -16,6 +16,23 @@ usb4_decode,setup_slack_ns,0.037774
 usb4_decode,synth_cells,76628
 usb4_decode,timed_endpoints,167096
 usb4_decode,wire_length_um,956017
+usb4_decode_1.2,bench_cycles,19872
+usb4_decode_1.2,bench_latency_max_cycles,154
+usb4_decode_1.2,bench_latency_spread_cycles,1
+usb4_decode_1.2,bench_sustained_gbps,40
+usb4_decode_1.2,cell_area_um2,14435.5
+usb4_decode_1.2,core_area_um2,49145.8
+usb4_decode_1.2,die_area_um2,51187.2
+usb4_decode_1.2,excepted_endpoints,22058
+usb4_decode_1.2,exceptions,30
+usb4_decode_1.2,hold_slack_ns,0.000869
+usb4_decode_1.2,max_delays_ns,12.7112
+usb4_decode_1.2,period_ns,0.7112
+usb4_decode_1.2,power_mw,182.289
+usb4_decode_1.2,setup_slack_ns,0.033003
+usb4_decode_1.2,synth_cells,76774
+usb4_decode_1.2,timed_endpoints,167182
+usb4_decode_1.2,wire_length_um,967054
 usb4_decode_eco,bench_cycles,19872
 usb4_decode_eco,bench_latency_max_cycles,154
 usb4_decode_eco,bench_latency_spread_cycles,1

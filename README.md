@@ -177,6 +177,81 @@ at their 1.0 places. The bad-header logic sits beside the two parsers on the wes
 the read-data and STATUS decode beside the configuration port in the middle, and the two
 flag registers between them.
 
+## Release 1.2
+
+Release 1.2 is a new implementation of the 1.1 function that takes back power and area,
+against the same specification and limits. It is built from synthesis on as the flow
+variant `r12`, beside 1.0 and the 1.1 ECO, which build and sign off as before.
+
+* Sources: a copy of `rtl/`, `model/` and `tb/` under `build/usb4_decode/r12_source/`
+  with the 1.1 patches and `release_1.2/rtl.patch`. The patch puts a clock gate in front
+  of every SRAM clock and of the register files' read clocks, enabled by the access
+  (the macros take their Liberty energy at every clock edge, enabled or not), and gives
+  the handshake registers of the crossing FIFOs a reset. The locked bench passes
+  unchanged through the same patches; the latency stays 154 cycles.
+* Constraints: those of 1.0 with an 80 ps slew limit on every output
+  (`release_1.2/constraints/`).
+* Flow: `release_1.2/config.mk` on top of `flow/config.mk`, with the outline of 1.0 given
+  as die and core area, the HB delay cells freed for hold repair, 3 ps hold margins, hold
+  repair only for ends under the margin (`tools/hold_repair.tcl`), the macro clock gates
+  hung on the register tree as ICGx5, the scan chains ordered by clock leaf once the tree
+  stands (`release_1.2/flow/scan_order.tcl`) and all three modes at global route.
+* Sign-off: `signoff/usb4_decode_1.2.toml`, with the locked limits and the goals of power
+  (240 mW, and 215 mW from the report of run r11) and cell area (14,400 um2). Views are
+  committed in `views/1.2/`. `make hold_buffers` holds the hold cells to 2,600 in all and
+  300 on the receive inputs.
+
+The reasons, the attempts and what each fix gained are in `runs/r11_recovery_report.rst`
+(the report on 1.1 that set the goals) and `runs/r12_recovery.rst`.
+
+### Where release 1.2 stands
+
+The layout r12d (commit `RELEASE_COMMIT`, working build) was signed off with
+`signoff run signoff/usb4_decode_1.2.toml --record`: SIGNOFF OPEN, every check passed
+but the cell-area goal, which `signoff/pending` lists. CLEAN_RUN_SENTENCE
+
+| Target | Goal | Release 1.1 (r10) | Release 1.2 (r12d) |
+|---|---|---|---|
+| power on the workload, TT | <= 240 mW (and 215 mW) | 247.7 mW | 182.3 mW |
+| of it in the macros | | 177.2 mW | 112.9 mW |
+| cell area | <= 14,400 um2 | 14,724.3 um2 | 14,435.5 um2 (open) |
+| hold cells in all | <= 2,600 | 5,312 | 1,018 |
+| hold cells on the receive inputs | <= 300 | 1,667 | 557 (open) |
+| core_clk setup at SS, func and capture | >= 0 | +38.5 ps | +33.0 ps |
+| shift setup at SS | >= 0 | +403.7 ps | +393.2 ps |
+| hold at FF, every mode | >= 0 | +7.0 ps | +0.9 ps |
+| insertion and skew at SS (core, rx, shift) | <= 380 and 60 ps | core 297.5/25.1 ps | 325.7/45.4, 173.6/13.5, 365.4/45.4 ps |
+| SLVT share | <= 32% | 3.7% | 5.8% |
+| static IR drop | <= 3% per rail | 1.89% VDD, 1.97% VSS | 1.28% VDD, 1.33% VSS |
+| four-state check from unknown flops, final netlist | passes | fails (listed miss) | passes |
+| output slew | 80 ps (new) | no limit | met (sign-off electrical) |
+| die | <= 51,200 um2 | 276.0 x 185.5 um | the same outline |
+
+What stays listed for 1.2:
+
+* Cell area is 35 um2 over its goal and the receive inputs carry 557 hold cells against
+  300. Both stand in `signoff/pending` with their cause and the attempts. The receive
+  inputs need about 200 ps of delay at SS each because their registers see 180 ps of
+  rx_clk insertion against a minimum input delay of 0 ps; clocking them earlier would
+  break the 60 ps skew limit of the domain.
+* A fourth mutant survives: the read clock of a register file inverted at its clock
+  gate, which shifts the read by half a cycle and shows only when two reads follow in
+  adjacent cycles, which only the late-resolution runs produce. Its reason stands in
+  the 1.2 configuration.
+* Hold at FF is +0.9 ps in sign-off, against +3.4 ps in the routed ECO round's own
+  timing on the flow's extraction: 2.5 ps apart where r10 showed 1.6 ps. The 3 ps margin
+  was set from r10 and leaves little.
+* core_clk skew rose from 25.1 to 45.4 ps at SS, because the gated macros are clocked
+  one gate delay after the leaf level and the scan order changed nothing in the tree;
+  it is within the limit of 60 ps.
+* The scan chains keep their flops, ports, lengths and last flops, but their order inside
+  each chain is new, so test patterns of 1.0 do not apply to 1.2.
+* The weaknesses of 1.0 and 1.1 listed above stand, except the four-state miss.
+
+![Layout of release 1.2 (r12d)](doc/images/layout_1.2.png)
+
+The layout of release 1.2, run r12d (`make r12_picture`), drawn as the 1.0 picture.
+
 ## Hand-off views
 
 `make views` writes every view from the final layout into
@@ -214,7 +289,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's function checks of both releases (`signoff run --only
+It runs sign-off's function checks of all three releases (`signoff run --only
 lock,design,bench,coverage,mutants`), the OCC testbench, the four-state reset check on
 the RTL and on the final netlist,
 the flow at full size to the final routed layout with its ECO stage, a check that the
@@ -235,9 +310,17 @@ and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--
 it writes both runs' figures to `runs/signoff.csv`. It took 2 hours 21 minutes in r10 and needs up to
 36 GB. Build results go to `build/`, which may be a link to a cache folder.
 
-CI also runs sign-off's function checks of release 1.1 on the patched copies
-(`make eco_function`). The ECO layout is left out of CI for its time and runs in
-`make signoff`.
+CI also runs sign-off's function checks of releases 1.1 and 1.2 on their patched copies
+(`make eco_function`, `make r12_function`). The ECO layout and the layout of 1.2 are left
+out of CI for their time and run in `make signoff`.
+
+For release 1.2, `make signoff` runs its flow, views and checks (`make r12_signoff_inputs`:
+the layout, `make r12_views_check`, `make r12_checks`, the OCC testbench, the four-state
+check of its netlist from unknown flops and from two-state starts, equivalence with its
+sources and `make hold_buffers`) in a make of its own beside those of 1.0 and 1.1, then its
+sign-off after theirs, then `make recovery_reports`. The memory of one sign-off run peaked at
+34.6 GB (r12d, sampled every 10 s), so the sign-off runs stay one at a time; the 1.2 flow
+beside the 1.0 flow and checks added about 9 GB.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform, Verilator, KLayout and the team's synthesis, layout,
@@ -254,8 +337,9 @@ and the steps they run.
 | `constraints/` | SDC for func, shift and capture, by clock and interface |
 | `flow/` | flow settings and the floorplan, grid, scan, clock and ECO hooks |
 | `scripts/` | own checks and the layout picture |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, the specification's limits and the open items |
+| `release_1.2/` | release 1.2: RTL patch, constraints, flow settings and hooks |
 | `doc/` | design plan, interface specification, design review, integration notes |
 | `runs/` | run table and run records |
-| `views/` | the committed LEF and Liberty of the block, and the Liberty of 1.1 in `views/1.1/` (generated) |
+| `views/` | the committed LEF and Liberty of the block, the Liberty of 1.1 in `views/1.1/` and the views of 1.2 in `views/1.2/` (generated) |
 | `tools/` | everything that names the team's tools |
