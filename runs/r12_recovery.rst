@@ -119,6 +119,206 @@ Attempts
      - 14,435.5
      - +31.6 / +3.4
 
+Release 1.1 and 1.2 side by side
+--------------------------------
+
+Both columns come from ``scripts/recovery_report.py`` with each release's sign-off power
+table and activity: r10 for 1.1, the r12d sign-off for 1.2. Power is at TT on the workload,
+in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.1 total
+     - 1.2 total
+     - 1.2 internal / switching / leakage
+   * - fakeram_256x128 (8, with 40 mW fixed)
+     - 71.5
+     - 44.6
+     - 3.51 / 0.04 / 1.03
+   * - fakeram_256x64 (8, with 24 mW fixed)
+     - 55.5
+     - 28.5
+     - 3.51 / 0.01 / 1.03
+   * - fakeram7_256x34 (4, with 8 mW fixed)
+     - 23.8
+     - 21.9
+     - 13.30 / 0.05 / 0.52
+   * - fakeregfile_32x46 (4, with 4 mW fixed)
+     - 26.4
+     - 17.9
+     - 13.42 / 0.01 / 0.52
+   * - Registers
+     - 42.6
+     - 42.4
+     - 40.64 / 1.72 / 0.06
+   * - Clock network (with the 24 macro clock gates in 1.2, 0.18 mW)
+     - 18.8
+     - 18.4
+     - 7.59 / 10.76 / 0.03
+   * - Combinational logic
+     - 4.2
+     - 4.2
+     - 1.68 / 2.43 / 0.06
+   * - Hold buffers
+     - 1.2
+     - 0.3
+     - 0.08 / 0.22 / 0.00
+   * - Other repair buffers
+     - 3.8
+     - 4.1
+     - 0.70 / 3.36 / 0.03
+   * - Total
+     - 247.7
+     - 182.3
+     - 84.42 / 18.59 / 3.27, and 76.0 fixed
+
+By domain, core_clk falls from 215.7 to 159.3 mW, rx_clk from 5.2 to 4.6 mW and the register
+files from 26.4 to 17.9 mW. Each macro clock now toggles exactly as often as its enable is
+high: 0.110 edges a cycle in the context banks (1.000 in 1.1), 0.873 in the taggers and 0.438
+at the register files' read clocks.
+
+.. list-table:: Cells and area
+   :header-rows: 1
+
+   * - Class
+     - 1.1 cells
+     - 1.1 um2
+     - 1.2 cells
+     - 1.2 um2
+   * - Registers
+     - 22,826
+     - 8,321.6
+     - 22,826
+     - 8,321.6
+   * - Combinational logic
+     - 53,673
+     - 5,103.7
+     - 53,639
+     - 5,103.7
+   * - Other repair buffers
+     - 7,328
+     - 647.0
+     - 7,697
+     - 710.0
+   * - Hold buffers
+     - 5,312
+     - 444.9
+     - 1,018
+     - 88.5
+   * - Clock tree (with the macro clock gates in 1.2)
+     - 1,140
+     - 207.2
+     - 1,146
+     - 211.6
+   * - Cell area
+     - 90,279
+     - 14,724.3
+     - 86,326
+     - 14,435.5
+
+.. list-table:: Hold buffers by endpoint class
+   :header-rows: 1
+
+   * - Class
+     - 1.1
+     - 1.2
+     - 1.2 cells
+   * - Receive inputs
+     - 1,667
+     - 557
+     - HB4xp67 and HB2xp67 mostly, 4.2 a chain
+   * - Scan paths, core_clk and rx_clk trees
+     - 1,811
+     - 21
+     - HB1xp67
+   * - Macro pins
+     - 865
+     - 405
+     - 1.1 a chain
+   * - core_clk and rx_clk domains, functional
+     - 905
+     - 18
+     -
+   * - Other inputs
+     - 64
+     - 15
+     -
+   * - Paths between the domains (shift mode)
+     - 0
+     - 2
+     -
+   * - All
+     - 5,312
+     - 1,018
+     -
+
+Sign-off slack before (1.1, r10) and after (1.2, r12d), worst over each mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func, 1.1
+     - +38.5
+     - +126.7
+     - +178.0
+     - +25.7
+     - +15.3
+     - +7.0
+   * - func, 1.2
+     - +33.0
+     - +122.0
+     - +168.2
+     - +16.7
+     - +10.3
+     - +0.9
+   * - capture, 1.1
+     - +38.5
+     - +126.7
+     - +178.0
+     - +25.7
+     - +15.3
+     - +7.0
+   * - capture, 1.2
+     - +33.0
+     - +122.0
+     - +168.2
+     - +16.7
+     - +10.3
+     - +0.9
+   * - shift, 1.1
+     - +403.7
+     - +536.1
+     - +594.9
+     - +25.7
+     - +15.3
+     - +7.0
+   * - shift, 1.2
+     - +393.2
+     - +539.1
+     - +599.2
+     - +21.6
+     - +10.3
+     - +0.9
+
+Hold came down from +7.0 to +0.9 ps at FF with the margin of 3 ps, as the hold cells that
+padded ends beyond their need went out. The routed ECO round's own timing read +3.4 ps, so
+the flow's extraction is 2.5 ps optimistic against sign-off's here.
+
+Project checks on r12d: views read back within 0.57 ps at SS and 0.46 ps at FF, clock insertion and skew in every
+mode and corner, SLVT 5.8%, scan flush of all 16 chains, exception read-back, OCC bench at
+SS and FF, four-state check from unknown flops and from five two-state starts, equivalence
+of the final netlist with the 1.2 sources (38 s) and the hold-buffer count all passed; the
+receive-input limit is reported open as listed.
+
 What failed on the way
 ----------------------
 

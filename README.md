@@ -24,9 +24,16 @@ header-error flags made as a functional ECO on the 1.0 layout, is signed off too
 configurations (run r10, under Release 1.1). The 1.0 RTL is frozen (see below); the 1.1
 changes are patches in `eco/`.
 
+Release 1.2, a new implementation of the 1.1 function with the macro clocks gated and the
+hold repair reworked, is SIGNOFF OPEN on the working build (run r12d, under Release 1.2):
+every check passes, power is 182.3 mW against the goal of 240 mW, and the cell-area goal
+(14,435 against 14,400 um2) and the hold cells on the receive inputs (557 against 300) stand
+in `signoff/pending` with their causes and attempts. STATUS_R13
+
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
-that run passed (run r07, recorded in `runs/signoff.csv`). `signoff/pending` is empty.
+that run passed (run r07, recorded in `runs/signoff.csv`). `signoff/pending` held no row
+for 1.0 or 1.1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -206,9 +213,11 @@ The reasons, the attempts and what each fix gained are in `runs/r11_recovery_rep
 
 ### Where release 1.2 stands
 
-The layout r12d (commit `RELEASE_COMMIT`, working build) was signed off with
+The layout r12d (commit `d4e9029`, working build) was signed off with
 `signoff run signoff/usb4_decode_1.2.toml --record`: SIGNOFF OPEN, every check passed
-but the cell-area goal, which `signoff/pending` lists. CLEAN_RUN_SENTENCE
+but the cell-area goal, which `signoff/pending` lists. Run r13, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `626b89b` with an empty build folder, builds
+and signs off all three releases; its outcome is under Status.
 
 | Target | Goal | Release 1.1 (r10) | Release 1.2 (r12d) |
 |---|---|---|---|
@@ -319,8 +328,10 @@ the layout, `make r12_views_check`, `make r12_checks`, the OCC testbench, the fo
 check of its netlist from unknown flops and from two-state starts, equivalence with its
 sources and `make hold_buffers`) in a make of its own beside those of 1.0 and 1.1, then its
 sign-off after theirs, then `make recovery_reports`. The memory of one sign-off run peaked at
-34.6 GB (r12d, sampled every 10 s), so the sign-off runs stay one at a time; the 1.2 flow
-beside the 1.0 flow and checks added about 9 GB.
+34.6 GB (r12d, sampled every 10 s), so the sign-off runs stay one at a time. A layout run
+peaks at about 9 GB (the global route stage); with the r12d sign-off in its power phase
+beside the first half hour of r13 (both flows and their checks), the machine's use peaked
+at 38.3 GB.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform, Verilator, KLayout and the team's synthesis, layout,
