@@ -178,3 +178,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,435
      - r12_recovery.rst
+   * - r13
+     - 626b89b
+     - ``make signoff``, clean clone: 1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS; 1.2 SIGNOFF OPEN (goals: cell area, listed)
+     - +37.8 / +38.5 / +33.0
+     - 0
+     - +7.1 / +7.0 / +0.9
+     - 0
+     - 0
+     - 14,718 / 14,724 / 14,435
+     - r13_three_releases.rst

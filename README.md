@@ -28,7 +28,11 @@ Release 1.2, a new implementation of the 1.1 function with the macro clocks gate
 hold repair reworked, is SIGNOFF OPEN on the working build (run r12d, under Release 1.2):
 every check passes, power is 182.3 mW against the goal of 240 mW, and the cell-area goal
 (14,435 against 14,400 um2) and the hold cells on the receive inputs (557 against 300) stand
-in `signoff/pending` with their causes and attempts. STATUS_R13
+in `signoff/pending` with their causes and attempts. Run r13, one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit `626b89b` with an empty build folder
+(3 hours 17 minutes), gave SIGNOFF PASS for 1.0 and for 1.1 and SIGNOFF OPEN, with only the listed cell-area goal open for 1.2, with the project's checks
+passing on all three but the listed four-state misses of 1.0 and 1.1
+(`runs/r13_three_releases.rst`).
 
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
@@ -217,7 +221,8 @@ The layout r12d (commit `d4e9029`, working build) was signed off with
 `signoff run signoff/usb4_decode_1.2.toml --record`: SIGNOFF OPEN, every check passed
 but the cell-area goal, which `signoff/pending` lists. Run r13, `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit `626b89b` with an empty build folder, builds
-and signs off all three releases; its outcome is under Status.
+and signs off all three releases: SIGNOFF OPEN, with only the listed cell-area goal open for 1.2, with its final DEF byte-equal to that of
+r12d (`runs/r13_three_releases.rst`).
 
 | Target | Goal | Release 1.1 (r10) | Release 1.2 (r12d) |
 |---|---|---|---|
@@ -316,8 +321,8 @@ whole sign-off of 1.0. It then does the same for release 1.1 on the ECO layout
 (`make eco_signoff`: the ECO, its views and read-back, `make eco_checks`, the OCC
 testbench and the four-state check on the ECO netlist, equivalence with the patched RTL,
 and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--record`
-it writes both runs' figures to `runs/signoff.csv`. It took 2 hours 21 minutes in r10 and needs up to
-36 GB. Build results go to `build/`, which may be a link to a cache folder.
+it writes the runs' figures to `runs/signoff.csv`. With release 1.2 it took 3 hours 17 minutes in r13
+(2 hours 21 minutes for 1.0 and 1.1 alone in r10). Build results go to `build/`, which may be a link to a cache folder.
 
 CI also runs sign-off's function checks of releases 1.1 and 1.2 on their patched copies
 (`make eco_function`, `make r12_function`). The ECO layout and the layout of 1.2 are left
