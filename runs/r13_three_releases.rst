@@ -32,7 +32,7 @@ Memory
 
 ``free`` was sampled every 10 s through the run. The machine's use peaked at 38.3 GB at
 12:34, while the r12d sign-off of the working build was in its power phase beside the two
-flows and their checks of r13. The sampler of r13 alone peaked at the same 38.3 GB. A sign-off run alone peaked at 34.6 GB (r12d,
+flows and their checks of r13. After 12:55 the machine ran r13 alone. A sign-off run alone peaked at 34.6 GB (r12d,
 11:45), and a
 layout run at about 9 GB (global route).
 
