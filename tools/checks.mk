@@ -14,7 +14,7 @@ define clock_report
 	@status=0; \
 	for mode in func shift capture; do for corner in slow fast; do \
 	  log=$(CHECK_DIR)/clock_$(basename $(notdir $(1)))_$${mode}_$${corner}.log; \
-	  CHECK_LAYOUT=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	  CHECK_LAYOUT=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC_DIR=$(CHECK_SDC_DIR) \
 	    $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	  if grep -q '^clock_report:' $$log; then sed -n '/^clock_report:/,$$p' $$log; \
 	  else tail -5 $$log; echo "clock_report: FAIL: no report, see $$log"; status=1; fi; \

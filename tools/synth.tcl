@@ -33,7 +33,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+# Each folder of SYNTH_SDC_DIR may be read by the constraints.
+read_sdc {*}[concat {*}[lmap folder $env(SYNTH_SDC_DIR) { list -read_dir $folder }]] $env(SYNTH_SDC)
 
 synthesize -effort high -stages $reports/stages
 report_results > $reports/synth_results.txt
