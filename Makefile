@@ -142,21 +142,30 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 is built, checked and signed off, then release 1.1 on top of it. Release 1.2 shares
-# nothing with them up to its sign-off, so its flow and checks run meanwhile in a make of their own,
-# logged in release_1.2.log. Its sign-off comes last, because the faults of every configuration use
-# one build folder, and then the recovery reports of 1.1 and 1.2 from their sign-off runs.
+# Release 1.0 is built, checked and signed off, then release 1.1 on top of it. Releases 1.2 and 1.3
+# share nothing with them up to their sign-off, so their flows and checks run meanwhile, one after
+# the other in a make of their own, logged in release_1.2.log and release_1.3.log. Their sign-offs
+# come last, one at a time, each followed by its speed report at 0.625 ns, and then the recovery
+# reports of 1.1, 1.2 and 1.3 from their sign-off runs.
 .PHONY: signoff_1.0
 signoff:
 	@mkdir -p $(WORK)
-	@$(MAKE) --no-print-directory r12_signoff_inputs > $(WORK)/release_1.2.log 2>&1 & release=$$!; \
+	@{ $(MAKE) --no-print-directory r12_signoff_inputs > $(WORK)/release_1.2.log 2>&1; r12=$$?; \
+	  $(MAKE) --no-print-directory g16_signoff_inputs > $(WORK)/release_1.3.log 2>&1; g16=$$?; \
+	  [ $$r12 -eq 0 ] && [ $$g16 -eq 0 ]; } & release=$$!; \
 	$(MAKE) --no-print-directory signoff_1.0 eco_signoff; status=$$?; \
 	wait $$release; release_status=$$?; \
-	echo "release 1.2 flow and checks, exit $$release_status (log $(WORK)/release_1.2.log):"; \
-	grep -E '^(views_check|clock_report|vt_share|scan_flush|exceptions|occ_bench|xcheck|equivalence|recovery_report):' \
-	  $(WORK)/release_1.2.log | tail -60; \
+	for release in 1.2 1.3; do \
+	  echo "release $$release flow and checks (log $(WORK)/release_$$release.log):"; \
+	  grep -E '^(views_check|clock_report|vt_share|scan_flush|exceptions|occ_bench|xcheck|equivalence|recovery_report):' \
+	    $(WORK)/release_$$release.log | tail -60; \
+	done; \
+	echo "releases 1.2 and 1.3 flows and checks, exit $$release_status"; \
 	[ $$status -eq 0 ] && [ $$release_status -eq 0 ]
 	signoff run $(R12_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory speed_report_1.2
+	signoff run $(G16_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory speed_report_1.3
 	$(MAKE) --no-print-directory recovery_reports
 
 signoff_1.0: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench
@@ -187,7 +196,7 @@ define exception_paths
 	@mkdir -p $(4)
 	@for run in $(EXCEPTION_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(1) CHECK_SPEF=$(2) \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(1) CHECK_SPEF=$(2) CHECK_SDC_DIR=$(CHECK_SDC_DIR) \
 	    CHECK_CHAINS=$(3) sta -no_init -threads 1 -exit scripts/exception_paths.tcl \
 	    > $(4)/$${mode}_$${corner}.log 2>&1 & \
 	done; wait
@@ -570,11 +579,12 @@ r12_equivalence: private EQUIV_DIR = $(WORK)/r12_equivalence
 r12_equivalence: $(R12_RESULTS)/6_final.def $(R12_SOURCE)/design.json
 	$(call check_equivalence,$(R12_RESULTS)/6_final.v)
 
-# The picture of 1.2 marks the hold cells in green and the macro clock gates in purple.
+# The picture of 1.2 marks the hold cells (class hold, green) and the macro clock gates (class
+# clock_gate, purple).
 r12_picture: $(R12_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.def
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	  inside && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { print "added", $$2, $$3 } \
-	  inside && $$1 == "-" && $$2 ~ /clock_gate\.u_cell$$/ { print "removed", $$2, $$3 }' \
+	  inside && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { print "hold", $$2, $$3 } \
+	  inside && $$1 == "-" && $$2 ~ /clock_gate\.u_cell$$/ { print "clock_gate", $$2, $$3 }' \
 	  $(R12_RESULTS)/6_final.def > $(R12_REPORTS)/picture_cells.txt
 	PICTURE_GDS=$(R12_RESULTS)/6_final.gds PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_PNG=doc/images/layout_1.2.png \
 	  PICTURE_CHANGES=$(R12_REPORTS)/picture_cells.txt PICTURE_START_DEF=$(R12_RESULTS)/6_final.def \
@@ -592,6 +602,189 @@ r12_signoff_inputs: $(R12_RESULTS)/6_final.gds r12_source r12_views r12_views_ch
 r12_signoff: r12_signoff_inputs
 	signoff run $(R12_CONFIG) $(SIGNOFF_ARGS)
 
+# RELEASE 1.3: THE 1.6 GHZ GRADE
+# The 1.2 implementation with core_clk at 0.625 ns. Its sources are a copy of rtl/, model/ and tb/
+# with the patches of 1.1 and 1.2, then the RTL patch of 1.3 and its bench patch (core period and
+# sideband divider only); its layout is the flow variant grade_1600 from synthesis on, with the
+# constraints, settings and hooks under release_1.3/, so that 1.0, 1.1 and 1.2 build as before.
+G16_PATCHES := $(ECO_PATCHES) release_1.2/rtl.patch release_1.3/rtl.patch release_1.3/bench.patch
+G16_SOURCE := $(WORK)/grade_1600_source
+G16_RESULTS := $(WORK)/results/asap7/$(DESIGN)/grade_1600
+G16_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/grade_1600
+G16_LOGS := $(WORK)/logs/asap7/$(DESIGN)/grade_1600
+G16_CONFIG := signoff/$(DESIGN)_1.3.toml
+G16_RTL_FILES = $(addprefix $(G16_SOURCE)/,$(RTL_FILES))
+G16_CONSTRAINTS := $(wildcard release_1.3/constraints/*.sdc)
+G16_FLOW_CONFIG := release_1.3/config.mk $(FLOW_CONFIG)
+G16_FLOW_SETTINGS = FLOW_VARIANT=grade_1600 DESIGN_CONFIG=$(abspath release_1.3/config.mk)
+G16_FLOW = $(FLOW) $(G16_FLOW_SETTINGS)
+
+.PHONY: g16_source g16_synth g16_layout g16_gds g16_views g16_views_check g16_views_commit g16_checks \
+  g16_function g16_occ_bench g16_xcheck g16_equivalence g16_hold_buffers g16_signoff g16_signoff_inputs \
+  g16_picture signoff_1.3
+
+g16_source_INPUTS = $(eco_source_INPUTS) release_1.2/rtl.patch release_1.3/rtl.patch release_1.3/bench.patch \
+  release_1.3/design.patch
+g16_synth_INPUTS = $(synth_INPUTS) $(G16_PATCHES) $(G16_CONSTRAINTS)
+g16_floorplan_INPUTS = $(G16_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(G16_CONSTRAINTS) $(G16_FLOW_CONFIG) flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/route.tcl release_1.2/flow/route.tcl tools/hold_repair.tcl
+g16_place_INPUTS = $(G16_RESULTS)/2_floorplan.odb $(G16_FLOW_CONFIG) flow/scan_stitch.tcl flow/port_buffers.tcl release_1.3/flow/place_ports.tcl \
+  flow/place_post.tcl flow/report_timing.tcl
+g16_cts_INPUTS = $(G16_RESULTS)/3_place.odb $(G16_FLOW_CONFIG) $(CONSTRAINTS) $(G16_CONSTRAINTS) flow/cts_pre.tcl \
+  flow/cts_post.tcl release_1.2/flow/cts_pre.tcl release_1.2/flow/cts_post.tcl release_1.2/flow/scan_order.tcl \
+  release_1.3/flow/scan_order.tcl tools/hold_repair.tcl flow/scan_clock.tcl flow/clock_balance.tcl flow/report_timing.tcl
+g16_route_INPUTS = $(G16_RESULTS)/4_cts.odb $(G16_FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl \
+  release_1.2/flow/grt_pre.tcl tools/hold_repair.tcl
+g16_eco_INPUTS = $(G16_RESULTS)/5_3_fillcell.odb $(G16_FLOW_CONFIG) $(CONSTRAINTS) $(G16_CONSTRAINTS) flow/eco.tcl \
+  flow/clock_balance.tcl flow/port_buffers.tcl flow/route.tcl release_1.2/flow/route.tcl tools/hold_repair.tcl \
+  flow/report_timing.tcl
+g16_final_INPUTS = $(G16_RESULTS)/5_route.odb $(G16_FLOW_CONFIG)
+
+$(STAMPS)/g16_synth.sum: $(G16_SOURCE)/design.json
+$(STAMPS)/g16_floorplan.sum: $(G16_RESULTS)/1_synth.odb
+$(STAMPS)/g16_place.sum: $(G16_RESULTS)/2_floorplan.odb
+$(STAMPS)/g16_cts.sum: $(G16_RESULTS)/3_place.odb
+$(STAMPS)/g16_route.sum: $(G16_RESULTS)/4_cts.odb
+$(STAMPS)/g16_eco.sum: $(G16_RESULTS)/5_3_fillcell.odb
+$(STAMPS)/g16_final.sum: $(G16_RESULTS)/5_route.odb
+
+# SOURCES OF 1.3
+g16_source: $(G16_SOURCE)/design.json
+
+$(G16_SOURCE)/design.json: $(STAMPS)/g16_source.sum
+	rm -rf $(G16_SOURCE); mkdir -p $(G16_SOURCE)
+	cp -r rtl model tb $(G16_SOURCE)/
+	for patch in $(G16_PATCHES); do patch -s -p1 -d $(G16_SOURCE) < $$patch || exit 1; done
+	patch -s -p1 -o - design.json < eco/design.patch > $@.eco
+	patch -s -p1 -o - $@.eco < release_1.3/design.patch > $@.new && rm $@.eco
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(G16_SOURCE)/\1/#' $@.new > $@ && rm $@.new
+
+# SYNTHESIS AND LAYOUT OF 1.3
+g16_synth: $(G16_RESULTS)/1_2_yosys.v
+
+$(G16_RESULTS)/1_2_yosys.v: private SYNTH_RTL = $(G16_RTL_FILES)
+$(G16_RESULTS)/1_2_yosys.v: private SYNTH_NETLIST = $(G16_RESULTS)/1_2_yosys.v
+$(G16_RESULTS)/1_2_yosys.v: private SYNTH_REPORTS = $(G16_REPORTS)/synth
+$(G16_RESULTS)/1_2_yosys.v: private SYNTH_SDC = release_1.3/constraints/synthesis.sdc
+$(G16_RESULTS)/1_2_yosys.v: private SYNTH_SDC_DIR = /opt/signoff $(abspath constraints)
+$(G16_RESULTS)/1_2_yosys.v: private LOG_DIR = $(G16_LOGS)
+$(G16_RESULTS)/1_2_yosys.v: $(STAMPS)/g16_synth.sum
+	$(run_synthesis)
+	echo "source $(abspath release_1.3/constraints/func.sdc)" > $(G16_RESULTS)/1_2_yosys.sdc
+	@cat $(G16_REPORTS)/synth/synth_units.txt
+
+$(G16_RESULTS)/1_synth.odb: $(G16_RESULTS)/1_2_yosys.v
+	$(G16_FLOW) do-1_synth
+
+$(G16_RESULTS)/2_floorplan.odb: $(STAMPS)/g16_floorplan.sum
+	$(G16_FLOW) do-floorplan
+
+$(G16_RESULTS)/3_place.odb: $(STAMPS)/g16_place.sum
+	$(G16_FLOW) do-place
+
+$(G16_RESULTS)/4_cts.odb: $(STAMPS)/g16_cts.sum
+	$(G16_FLOW) do-cts
+
+$(G16_RESULTS)/5_3_fillcell.odb: $(STAMPS)/g16_route.sum
+	$(G16_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(G16_RESULTS)/5_route.odb: $(STAMPS)/g16_eco.sum
+	$(G16_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+$(G16_RESULTS)/6_final.def: $(STAMPS)/g16_final.sum
+	$(G16_FLOW) do-finish
+
+$(G16_RESULTS)/6_final.gds: $(G16_RESULTS)/6_final.def
+	$(G16_FLOW) do-gds
+
+$(G16_RESULTS)/6_final.odb $(G16_RESULTS)/6_final.v $(G16_RESULTS)/6_final.spef: $(G16_RESULTS)/6_final.def
+
+g16_layout: $(G16_RESULTS)/6_final.def
+g16_gds: $(G16_RESULTS)/6_final.gds
+
+# VIEWS OF 1.3
+# Written and read back as for 1.0, and committed under views/1.3/.
+G16_VIEWS_DIR := $(G16_RESULTS)/views
+
+g16_views: $(G16_VIEWS_DIR)/$(DESIGN).gds
+
+$(G16_VIEWS_DIR)/$(DESIGN).gds: private VIEWS_DIR = $(G16_VIEWS_DIR)
+$(G16_VIEWS_DIR)/$(DESIGN).gds: private LOG_DIR = $(G16_LOGS)
+$(G16_VIEWS_DIR)/$(DESIGN).gds: private FLOW_OVERRIDES = $(G16_FLOW_SETTINGS)
+$(G16_VIEWS_DIR)/$(DESIGN).gds: $(G16_RESULTS)/6_final.def $(G16_RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS) \
+  $(G16_CONSTRAINTS)
+	$(write_views)
+	cp $(G16_RESULTS)/6_final.gds $@
+
+g16_views_commit: g16_views
+	mkdir -p views/1.3
+	cp $(addprefix $(G16_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/1.3/
+
+g16_views_check: private CHECK_VIEWS_DIR = $(G16_VIEWS_DIR)
+g16_views_check: private RESULTS = $(G16_RESULTS)
+g16_views_check: private VIEWS_CHECK_DIR = $(WORK)/g16_views_check
+g16_views_check: g16_views
+	$(check_views)
+
+# CHECKS ON THE 1.3 LAYOUT
+# The checks of 1.0, on the tree after it is built and on the final layout, with the constraints
+# of 1.3: the exceptions are read back at the 0.625 ns period.
+g16_checks: private CHECK_DIR = $(WORK)/g16_checks
+g16_checks: private CHECK_SDC_DIR = $(abspath release_1.3/constraints)
+g16_checks: $(G16_RESULTS)/6_final.def
+	$(call clock_report,$(G16_RESULTS)/4_cts.odb,)
+	$(call clock_report,$(G16_RESULTS)/6_final.odb,$(G16_RESULTS)/6_final.spef)
+	$(call vt_share,$(G16_RESULTS)/6_final.odb)
+	$(call scan_flush,$(G16_RESULTS)/6_final.v,$(G16_REPORTS)/scan_chains.txt)
+	$(call exception_paths,$(G16_RESULTS)/6_final.v,$(G16_RESULTS)/6_final.spef,$(G16_REPORTS)/scan_chains.txt,$(WORK)/g16_exceptions)
+
+g16_occ_bench: $(G16_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(G16_RESULTS)/6_final.v OCC_LAYOUT=$(G16_RESULTS)/6_final.odb \
+	  OCC_SPEF=$(G16_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/g16_occ_bench OCC_UNITS="$(G16_OCC_UNITS)"
+
+# The OCC bench of 1.3 runs the core OCC at 0.625 ns.
+G16_OCC_UNITS := core:0.625:core_clk:core_rst_n rx:1.6:rx_clk:rx_rst_n
+
+# As on 1.2, the check from unknown flops must pass here.
+g16_xcheck: $(G16_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(G16_RESULTS)/6_final.v XCHECK_DIR=$(WORK)/g16_xcheck/unknown
+
+	@for start in $(XCHECK_STARTS); do \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(G16_RESULTS)/6_final.v XCHECK_START=$$start \
+	    XCHECK_DIR=$(WORK)/g16_xcheck/$$(echo $$start | tr : _) || exit 1; \
+	done
+
+g16_equivalence: private SYNTH_RTL = $(G16_RTL_FILES)
+g16_equivalence: private SYNTH_REPORTS = $(G16_REPORTS)/synth
+g16_equivalence: private EQUIV_DIR = $(WORK)/g16_equivalence
+g16_equivalence: $(G16_RESULTS)/6_final.def $(G16_SOURCE)/design.json
+	$(call check_equivalence,$(G16_RESULTS)/6_final.v)
+
+# The picture of 1.3 marks the hold cells (class hold, green), the macro clock gates (class
+# clock_gate, purple) and the output registers placed at their pins (class port_register, orange),
+# which the placement log of the grade lists.
+g16_picture: $(G16_RESULTS)/6_final.gds $(G16_RESULTS)/6_final.def
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { print "hold", $$2, $$3 } \
+	  inside && $$1 == "-" && $$2 ~ /clock_gate\.u_cell$$/ { print "clock_gate", $$2, $$3 }' \
+	  $(G16_RESULTS)/6_final.def > $(G16_REPORTS)/picture_cells.txt
+	sed 's/^/port_register /' $(G16_REPORTS)/port_registers.txt >> $(G16_REPORTS)/picture_cells.txt
+	PICTURE_GDS=$(G16_RESULTS)/6_final.gds PICTURE_DEF=$(G16_RESULTS)/6_final.def PICTURE_PNG=doc/images/layout_1.3.png \
+	  PICTURE_CHANGES=$(G16_REPORTS)/picture_cells.txt PICTURE_START_DEF=$(G16_RESULTS)/6_final.def \
+	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
+
+# SIGN-OFF OF RELEASE 1.3
+signoff_1.3: g16_signoff
+
+g16_function: g16_source
+	signoff run $(G16_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/g16_function
+
+g16_signoff_inputs: $(G16_RESULTS)/6_final.gds g16_source g16_views g16_views_check g16_checks g16_occ_bench g16_xcheck \
+  g16_equivalence hold_buffers_1.3
+
+g16_signoff: g16_signoff_inputs
+	signoff run $(G16_CONFIG) $(SIGNOFF_ARGS)
+
 # RECOVERY REPORT
 # Power by group and domain from sign-off's power table and activity, cells and area by class, hold
 # buffers by endpoint class and macro accesses, for the final layout of 1.1 and of 1.2. The hold
@@ -600,7 +793,8 @@ r12_signoff: r12_signoff_inputs
 RECOVERY_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 RECOVERY_MACRO_MW := fakeram_256x128=5.0 fakeram_256x64=3.0 fakeram7_256x34=2.0 fakeregfile_32x46=1.0
-HOLD_LIMITS := --hold-max 2600 --receive-hold-max 300 --pending signoff/pending
+HOLD_LIMITS := --hold-max 2600 --receive-hold-max 300 --pending signoff/pending --pending-prefix hold_buffers_1.2
+HOLD_LIMITS_1.3 := --hold-max 2600 --receive-hold-max 300 --pending signoff/pending --pending-prefix hold_buffers_1.3
 
 # $(1) results folder, $(2) sign-off folder or empty, $(3) report name, $(4) more arguments
 define recovery_report
@@ -617,3 +811,36 @@ hold_buffers: $(R12_RESULTS)/6_final.def
 recovery_reports:
 	$(call recovery_report,$(ECO_RESULTS),$(BUILD)/signoff/usb4_decode_eco,recovery_1.1,)
 	$(call recovery_report,$(R12_RESULTS),$(BUILD)/signoff/usb4_decode_1.2,recovery_1.2,$(HOLD_LIMITS))
+	$(call recovery_report,$(G16_RESULTS),$(BUILD)/signoff/usb4_decode_1.3,recovery_1.3,$(HOLD_LIMITS_1.3))
+
+# The hold buffers of 1.3 are held to the same limits as those of 1.2.
+.PHONY: hold_buffers_1.3
+hold_buffers_1.3: $(G16_RESULTS)/6_final.def
+	$(call recovery_report,$(G16_RESULTS),,hold_buffers_1.3,$(HOLD_LIMITS_1.3))
+
+# SPEED REPORT
+# Setup by path group and unit, the worst paths with depth, cell and wire delay and Vt, the context
+# loop by register, port paths against their budgets, OCC paths and hold at FF, of a routed layout
+# with sign-off's parasitics and the constraints of 1.3, one session a mode and corner.
+# $(1) results folder, $(2) sign-off folder, $(3) report name
+SPEED_RUNS := func:slow:SS capture:slow:SS shift:slow:SS func:fast:FF capture:fast:FF shift:fast:FF
+define speed_report
+	@rm -rf $(WORK)/$(3); mkdir -p $(WORK)/$(3)
+	@for run in $(SPEED_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  SPEED_LAYOUT=$(abspath $(1))/6_final.odb SPEED_SPEF=$(abspath $(2))/parasitics/$$3.spef \
+	    SPEED_SDC=$(abspath release_1.3/constraints)/$$1.sdc SPEED_MODE=$$1 SPEED_CORNER=$$2 SPEED_SLACK_MAX=20 \
+	    SPEED_OUT=$(abspath $(WORK)/$(3))/$${1}_$$2.txt $(LAYPNR) -exit -no_init -threads 2 scripts/speed_paths.tcl \
+	    > $(WORK)/$(3)/$${1}_$$2.log 2>&1 & \
+	done; wait
+	python3 scripts/speed_report.py --period 625 --setup $(foreach mode,func capture shift,$(WORK)/$(3)/$(mode)_slow.txt) \
+	  --hold $(foreach mode,func capture shift,$(WORK)/$(3)/$(mode)_fast.txt) --json $(WORK)/$(3).json > $(WORK)/$(3).txt; \
+	status=$$?; head -1 $(WORK)/$(3).txt; exit $$status
+endef
+
+.PHONY: speed_report_1.2 speed_report_1.3
+speed_report_1.2:
+	$(call speed_report,$(R12_RESULTS),$(BUILD)/signoff/usb4_decode_1.2,speed_1.2)
+
+speed_report_1.3:
+	$(call speed_report,$(G16_RESULTS),$(BUILD)/signoff/usb4_decode_1.3,speed_1.3)

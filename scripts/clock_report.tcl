@@ -43,7 +43,10 @@ if {[file extension $layout] eq ".odb"} {
 
 # CONSTRAINTS AND PARASITICS
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+# The constraints of 1.0, or those of another release named by CHECK_SDC_DIR.
+set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] && $::env(CHECK_SDC_DIR) ne "" ? $::env(CHECK_SDC_DIR) : "$project/constraints"}]
+if {![file exists $sdc_dir/$mode.sdc]} { cannot_run "no constraints at $sdc_dir/$mode.sdc" }
+read_sdc $sdc_dir/$mode.sdc
 source $project/flow/rc.tcl
 if {$spef ne ""} {
   if {![file exists $spef]} { cannot_run "no parasitics at $spef" }
@@ -99,6 +102,10 @@ foreach sink $sinks {
   }
   set edge [expr {[regexp {^S?DFFL|^SDFL} $master] ? "fall" : "rise"}]
   set arrival [get_property $pin arrival_max_$edge]
+  # A falling-edge register's arrival counts from the clock's falling edge, half a period in.
+  if {$edge eq "fall" && [string is double -strict $arrival]} {
+    set arrival [expr {$arrival - [get_property [get_clocks [lindex $clocks 0]] period] / 2.0}]
+  }
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend stray "[get_full_name $pin] (no arrival)"
     continue

@@ -34,7 +34,10 @@ read_verilog $netlist
 link_design usb4_decode
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+# The constraints of 1.0, or those of another release named by CHECK_SDC_DIR.
+set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] && $::env(CHECK_SDC_DIR) ne "" ? $::env(CHECK_SDC_DIR) : "$project/constraints"}]
+if {![file exists $sdc_dir/$mode.sdc]} { cannot_run "no constraints at $sdc_dir/$mode.sdc" }
+read_sdc $sdc_dir/$mode.sdc
 
 # PATH SUMMARIES
 # Pin names lose their bit and unit indices, so that a class stands for a bus or an array of units.

@@ -10,8 +10,10 @@ def_path = os.environ["PICTURE_DEF"]
 lef_paths = os.environ["PICTURE_LEFS"].split()
 png_path = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
-# An ECO's cell list (lines "added NAME MASTER" and "removed NAME MASTER") marks the added cells at
-# their places in the DEF and the removed ones at their places in the start DEF.
+# A list of marked cells, one "CLASS NAME MASTER" a line. An ECO's list marks the cells "added" (green)
+# at their places in the DEF and those "removed" (purple) at their places in the start DEF. A
+# release's list marks "hold" cells (green), macro "clock_gate" cells (purple) and output
+# registers placed at their pins, "port_register" (orange), all in the DEF.
 changes_path = os.environ.get("PICTURE_CHANGES", "")
 start_def_path = os.environ.get("PICTURE_START_DEF", "")
 
@@ -66,19 +68,31 @@ def cell_marks(path, names):
     return marks
 
 
-added = db.Region()
-removed = db.Region()
+# Class: (layer, frame colour, fill colour, from the start DEF)
+MARK_CLASSES = {
+    "removed": (6, 0x8000a0, 0xc040e0, True),
+    "added": (7, 0x008000, 0x20c020, False),
+    "clock_gate": (8, 0x8000a0, 0xc040e0, False),
+    "hold": (9, 0x008000, 0x20c020, False),
+    "port_register": (10, 0xc06000, 0xf09030, False),
+}
+marked = {}
 if changes_path:
-    names = {"added": set(), "removed": set()}
-    for line in open(changes_path):
+    names = {}
+    for number, line in enumerate(open(changes_path), 1):
         words = line.split()
-        if len(words) >= 2 and words[0] in names:
-            names[words[0]].add(words[1])
-    added = cell_marks(def_path, names["added"])
-    removed = cell_marks(start_def_path, names["removed"])
-    print("layout_picture: %d added and %d removed cells marked" % (added.count(), removed.count()))
-    if added.count() != len(names["added"]) or removed.count() != len(names["removed"]):
-        raise SystemExit("layout_picture: a changed cell was not found in its DEF")
+        if not words:
+            continue
+        if len(words) < 2 or words[0] not in MARK_CLASSES:
+            raise SystemExit("layout_picture: line %d of %s is not 'CLASS NAME MASTER' with a class of %s"
+                             % (number, changes_path, ", ".join(MARK_CLASSES)))
+        names.setdefault(words[0], set()).add(words[1])
+    for mark_class, cells in names.items():
+        from_start = MARK_CLASSES[mark_class][3]
+        marked[mark_class] = cell_marks(start_def_path if from_start else def_path, cells)
+        print("layout_picture: %d %s cells marked" % (marked[mark_class].count(), mark_class))
+        if marked[mark_class].count() != len(cells):
+            raise SystemExit("layout_picture: a %s cell was not found in its DEF" % mark_class)
 
 # GRID FROM THE GDS
 # M8 and M9 carry only the supply mesh, so every shape on them is drawn.
@@ -103,11 +117,9 @@ layers = [
     ("M9", 4, mesh["M9"], 0xd04040, 0xd04040, 2),
     ("outlines", 5, macros + db.Region(die), 0x000000, 0xffffff, 1),
 ]
-if changes_path:
-    layers += [
-        ("removed", 6, removed, 0x8000a0, 0xc040e0, 0),
-        ("added", 7, added, 0x008000, 0x20c020, 0),
-    ]
+for mark_class, region in marked.items():
+    number, frame, fill, _ = MARK_CLASSES[mark_class]
+    layers.append((mark_class, number, region, frame, fill, 0))
 for name, number, region, frame, fill, dither in layers:
     index = picture.layer(number, 0, name)
     top.shapes(index).insert(region)
@@ -125,7 +137,7 @@ for name, number, region, frame, fill, dither in layers:
     properties.frame_color = frame
     properties.fill_color = fill
     properties.dither_pattern = dither
-    properties.width = 2 if name in ("outlines", "added", "removed") else 0
+    properties.width = 2 if name == "outlines" or name in MARK_CLASSES else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(db.DBox(die.left / units - 2, die.bottom / units - 2, die.right / units + 2, die.top / units + 2))

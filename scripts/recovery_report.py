@@ -40,6 +40,7 @@ NAME_RULES = [
     (re.compile(r"^hold\d+$"), "hold", BUFFER),
     (re.compile(r"^(rebuffer|split|wire|load_slew|max_cap|max_length|input|output)\d+$"), "repair", REPEATER),
     (re.compile(r"^port_buffer_\w+$"), "repair", BUFFER),
+    (re.compile(r"^place_ports_inverter_\d+$"), "repair", REPEATER),
     (re.compile(r"^(clkbuf_\w+|clkload\d+)$"), "clock", REPEATER),
     (re.compile(r"^scan_clock_\w+$"), "clock", REPEATER),
     (re.compile(r"^u_(core|rx)_occ\."), "clock", ANY),
@@ -1109,6 +1110,8 @@ def main():
     parser.add_argument("--hold-max", type=int, help="most hold buffers in all")
     parser.add_argument("--receive-hold-max", type=int, help="most hold buffers on the receive inputs")
     parser.add_argument("--pending", help="signoff/pending, whose rows may list a hold-buffer limit as open")
+    parser.add_argument("--pending-prefix", default="",
+                        help="the release's row prefix in signoff/pending, as in hold_buffers_1.3 (a row is prefix:limit)")
     arguments = parser.parse_args()
     if (arguments.power is None) != (arguments.activity is None):
         parser.error("--power and --activity go together")
@@ -1190,7 +1193,7 @@ def check_limits(report, arguments):
     for name, count, limit in limits:
         if count <= limit:
             print(f"recovery_report: {name} {count}, at most {limit}: pass")
-        elif re.search(rf"\b{name}\b", pending):
+        elif re.search(rf"^{re.escape(arguments.pending_prefix + ':') if arguments.pending_prefix else ''}{name}\b", pending, re.M):
             print(f"recovery_report: {name} {count}, at most {limit}: OPEN, listed in {arguments.pending}")
         else:
             print(f"recovery_report: {name} {count}, at most {limit}: FAIL")
