@@ -131,8 +131,11 @@ proc tree_middles {} {
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {[llength $clocks] != 1 || ![dict exists $span $clocks]} continue
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    set arrival [get_property $pin [expr {[string match SDFL* $master] ? "arrival_max_fall" : "arrival_max_rise"}]]
+    set falling [string match SDFL* $master]
+    set arrival [get_property $pin [expr {$falling ? "arrival_max_fall" : "arrival_max_rise"}]]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    # A falling-edge register's arrival counts from the clock's falling edge, half a period in.
+    if {$falling} { set arrival [expr {$arrival - [get_property [get_clocks $clocks] period] / 2.0}] }
     dict lappend span $clocks $arrival
   }
   set middles [dict create]
