@@ -268,7 +268,7 @@ check_flow: $(RESULTS)/6_final.def
 # the four-state check of its netlist, the placed design held to the floorplan, the early constraint
 # check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
 # ECO and of release 1.2 run in make signoff.
-ci: function eco_function r12_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
+ci: function eco_function r12_function g16_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
   equivalence
 
 # CHECKS
@@ -627,12 +627,12 @@ g16_source_INPUTS = $(eco_source_INPUTS) release_1.2/rtl.patch release_1.3/rtl.p
   release_1.3/design.patch
 g16_synth_INPUTS = $(synth_INPUTS) $(G16_PATCHES) $(G16_CONSTRAINTS)
 g16_floorplan_INPUTS = $(G16_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(G16_CONSTRAINTS) $(G16_FLOW_CONFIG) flow/pins.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/route.tcl release_1.2/flow/route.tcl tools/hold_repair.tcl
+  flow/scan_swap.tcl release_1.3/flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/route.tcl release_1.2/flow/route.tcl tools/hold_repair.tcl
 g16_place_INPUTS = $(G16_RESULTS)/2_floorplan.odb $(G16_FLOW_CONFIG) flow/scan_stitch.tcl flow/port_buffers.tcl release_1.3/flow/place_ports.tcl \
   flow/place_post.tcl flow/report_timing.tcl
 g16_cts_INPUTS = $(G16_RESULTS)/3_place.odb $(G16_FLOW_CONFIG) $(CONSTRAINTS) $(G16_CONSTRAINTS) flow/cts_pre.tcl \
   flow/cts_post.tcl release_1.2/flow/cts_pre.tcl release_1.2/flow/cts_post.tcl release_1.2/flow/scan_order.tcl \
-  release_1.3/flow/scan_order.tcl tools/hold_repair.tcl flow/scan_clock.tcl flow/clock_balance.tcl flow/report_timing.tcl
+  tools/hold_repair.tcl flow/scan_clock.tcl flow/clock_balance.tcl flow/report_timing.tcl
 g16_route_INPUTS = $(G16_RESULTS)/4_cts.odb $(G16_FLOW_CONFIG) flow/route.tcl flow/route_post.tcl flow/report_timing.tcl \
   release_1.2/flow/grt_pre.tcl tools/hold_repair.tcl
 g16_eco_INPUTS = $(G16_RESULTS)/5_3_fillcell.odb $(G16_FLOW_CONFIG) $(CONSTRAINTS) $(G16_CONSTRAINTS) flow/eco.tcl \

@@ -713,3 +713,48 @@ both are held high while the chains shift.
 After power-up with ``scan_clk`` stopped low and ``test_mode`` low, each OCC passes
 its functional clock once its domain's reset has been asserted. A ``scan_clk`` stopped
 high is not allowed: the scan-side clock gate then keeps its power-up enable.
+
+The 1.6 GHz grade (release 1.3)
+-------------------------------
+
+Release 1.3 is the function of release 1.1 with ``core_clk`` at 1.6 GHz (0.625 ns).
+``rx_clk`` (625 MHz) and ``scan_clk`` (100 MHz), the ports, pins and edges, and every
+behaviour above counted in core cycles stay as they are. What changes with the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.406 GHz (1.0 to 1.2)
+     - 1.6 GHz (1.3)
+   * - ``core_clk``
+     - 0.7112 ns
+     - 0.625 ns
+   * - Time base and stamps
+     - count core cycles of 0.7112 ns
+     - count core cycles of 0.625 ns: 48 bits wrap after 2.0 days (2.3 days at 1.406 GHz)
+   * - Sideband tick divider (SB_DIVIDER) after reset
+     - 175: eight ticks of 176 cycles, 1.00 us a bit
+     - 199: eight ticks of 200 cycles, 1.00 us a bit. Software that writes the divider
+       writes the number of core cycles a tick, less one, at the grade's clock.
+   * - Delay from the parser to the outputs
+     - 138 core cycles, 98.1 ns
+     - 138 core cycles, 86.3 ns
+   * - Receive-to-output latency
+     - at most 200 core cycles (142.2 ns)
+     - at most 200 core cycles (125.0 ns)
+   * - Configuration inputs (``cfg_valid``, ``cfg_last``, ``cfg_data``)
+     - valid 320 ps after the mean ``core_clk`` arrival at the registers, 370 ps left
+       inside the block
+     - the same 320 ps, 284 ps left inside the block
+   * - Outputs (``cfg_ready``, ``cfg_resp_*``, ``out_*``)
+     - required 355 ps before the next edge, 335 ps inside the block
+     - the same 355 ps, 249 ps inside the block
+
+The receive lanes keep their budget: valid from 640 ps after the ``rx_clk`` edge that
+launches them to the next one. In 1.3 the block first takes them at the falling edge of
+``rx_clk`` and then at the rising edge, as before, so every receive word reaches the
+decoder in the same ``rx_clk`` cycle as in 1.2; nothing else at the pins changes. The
+``cfg_ready`` and response timing in core cycles, and every limit in core cycles above
+(register reads answered within 16 cycles, loads of the time base at least 256 cycles
+apart, the trigger units' 20-cycle window), are those of release 1.1.

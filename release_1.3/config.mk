@@ -10,9 +10,9 @@ export MODE_SDC_FUNC = $(GRADE_DIR)/constraints/func.sdc
 export MODE_SDC_SHIFT = $(GRADE_DIR)/constraints/shift.sdc
 export MODE_SDC_CAPTURE = $(GRADE_DIR)/constraints/capture.sdc
 
-# SCAN ORDER
-# The chains are ordered as in 1.2, then each takes its falling-edge flops first.
-export RELEASE_HOOKS = $(GRADE_DIR)/flow
+# SCAN
+# Falling-edge flops (the receive lanes' first registers) stay out of the chains.
+export POST_FLOORPLAN_TCL = $(GRADE_DIR)/flow/scan_swap.tcl
 
 # PLACEMENT
 # Registers that drive outputs go beside their pins after global placement, then the chains are stitched.

@@ -176,6 +176,7 @@ def main():
     parser.add_argument('--cfg-input-budget', type=float, default=320.0)
     parser.add_argument('--output-budget', type=float, default=355.0)
     parser.add_argument('--period', type=float, required=True)
+    parser.add_argument('--uncertainty', type=float, default=21.0, help='setup uncertainty of core_clk, ps')
     parser.add_argument('--json')
     args = parser.parse_args()
 
@@ -265,8 +266,9 @@ def main():
             mode_figures['cfg_input_worst'] = min((p['slack'] for p in inputs), default=None)
             mode_figures['output_worst'] = min((p['slack'] for p in outputs), default=None)
             print(f'   worst configuration input {mode_figures["cfg_input_worst"]}, worst output {mode_figures["output_worst"]}'
-                  f' (budgets inside the block: input {args.period - args.cfg_input_budget:.0f} ps, output'
-                  f' {args.period - args.output_budget:.0f} ps, less uncertainty)')
+                  f' (budgets inside the block, less the uncertainty: input'
+                  f' {args.period - args.cfg_input_budget - args.uncertainty:.0f} ps, output'
+                  f' {args.period - args.output_budget - args.uncertainty:.0f} ps)')
         occ = sections.get('occ', [])
         print('   OCC paths (through the OCC cells):')
         for path in sorted(occ, key=lambda p: p['slack'])[:8]:
