@@ -262,9 +262,13 @@ What stays listed for 1.2:
   each chain is new, so test patterns of 1.0 do not apply to 1.2.
 * The weaknesses of 1.0 and 1.1 listed above stand, except the four-state miss.
 
-![Layout of release 1.2 (r12d)](doc/images/layout_1.2.png)
+![Layout of release 1.2 (r12d): hold cells green, macro clock gates purple](doc/images/layout_1.2.png)
 
-The layout of release 1.2, run r12d (`make r12_picture`), drawn as the 1.0 picture.
+The layout of release 1.2, run r12d (`make r12_picture`): rows, macros and M8/M9 straps
+as in the 1.0 picture, with the 1,018 hold cells marked in green (class `hold` of the
+picture script's cell list) and the 24 macro clock gates in purple (class `clock_gate`).
+Until release 1.3 the list gave these two kinds to the script as an ECO's `added` and
+`removed` cells, drawn in the same colours.
 
 ## Hand-off views
 
