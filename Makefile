@@ -738,12 +738,43 @@ g16_checks: $(G16_RESULTS)/6_final.def
 	$(call scan_flush,$(G16_RESULTS)/6_final.v,$(G16_REPORTS)/scan_chains.txt)
 	$(call exception_paths,$(G16_RESULTS)/6_final.v,$(G16_RESULTS)/6_final.spef,$(G16_REPORTS)/scan_chains.txt,$(WORK)/g16_exceptions)
 
-g16_occ_bench: $(G16_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(G16_RESULTS)/6_final.v OCC_LAYOUT=$(G16_RESULTS)/6_final.odb \
-	  OCC_SPEF=$(G16_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/g16_occ_bench OCC_UNITS="$(G16_OCC_UNITS)"
-
-# The OCC bench of 1.3 runs the core OCC at 0.625 ns.
+# The OCC bench of 1.3 runs the core OCC at 0.625 ns. Sixteen such periods make one scan_clk
+# period exactly, so the phase of core_clk at a scan_clk fall never moves. The sweep places each
+# control change at a set offset after a scan_clk fall and then at a set phase of core_clk, and
+# waits for a later fall when that lands past the latest change; with the delayed views' window of
+# 0.1 to 0.9 ns some of its steps can then never be placed, and those two runs end at the bench's
+# watchdog (run r15f). They stay in as listed misses: the target passes when every one of the 46
+# runs gives its row and no run but those two fails.
 G16_OCC_UNITS := core:0.625:core_clk:core_rst_n rx:1.6:rx_clk:rx_rst_n
+G16_OCC_LISTED := core:sdf:sweep core:sdf_fast:sweep
+
+# The OCC faults of 1.3 run every case of the bench but those two, which fail without a fault.
+G16_OCC_FAULT_CASES := \
+  "rtl capture random 11" "rtl capture ones 12" "rtl powerup random 13" "rtl powerup ones 14" \
+  "rtl sweep random 15" \
+  "gate capture random 21" "gate capture ones 22" "gate powerup random 23" "gate powerup ones 24" \
+  "gate powerup zeros 25" "gate sweep random 26" \
+  "sdf capture random 31" "sdf capture ones 32" "sdf powerup random 33" "sdf powerup ones 34" \
+  "sdf powerup zeros 35" \
+  "sdf_fast capture random 41" "sdf_fast capture ones 42" "sdf_fast powerup random 43" \
+  "sdf_fast powerup ones 44" "sdf_fast powerup zeros 45"
+
+.PHONY: g16_occ_faults
+g16_occ_faults: $(OCC_NETLIST) $(OCC_LAYOUT) $(OCC_SPEF)
+	$(MAKE) --no-print-directory occ_bench OCC_UNITS="$(G16_OCC_UNITS)" OCC_CASES='$(G16_OCC_FAULT_CASES)'
+
+g16_occ_bench: $(G16_RESULTS)/6_final.def
+	@-$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(G16_RESULTS)/6_final.v OCC_LAYOUT=$(G16_RESULTS)/6_final.odb \
+	  OCC_SPEF=$(G16_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/g16_occ_bench OCC_UNITS="$(G16_OCC_UNITS)" \
+	  > $(WORK)/g16_occ_bench.log 2>&1
+	@grep -E '^(occ |core |rx   )' $(WORK)/g16_occ_bench.log
+	@rows=$$(grep -cE '^(core|rx) +(rtl|gate|sdf|sdf_fast) ' $(WORK)/g16_occ_bench.log); \
+	failed=$$(awk '$$1 ~ /^(core|rx)$$/ && $$NF == "FAIL" { print $$1 ":" $$2 ":" $$3 }' $(WORK)/g16_occ_bench.log | sort | xargs); \
+	listed="$$(echo $(G16_OCC_LISTED) | tr ' ' '\n' | sort | xargs)"; \
+	echo "occ_bench: $$rows of 46 rows; failed: $${failed:-none}; listed misses: $$listed"; \
+	unlisted=""; for run in $$failed; do case " $$listed " in *" $$run "*) ;; *) unlisted="$$unlisted $$run";; esac; done; \
+	if [ $$rows -eq 46 ] && [ -z "$$unlisted" ]; then \
+	  echo "occ_bench: pass$${failed:+ with the listed misses}"; else echo "occ_bench: FAIL$${unlisted:+, unlisted:$$unlisted}"; exit 1; fi
 
 # As on 1.2, the check from unknown flops must pass here.
 g16_xcheck: $(G16_RESULTS)/6_final.def

@@ -683,6 +683,57 @@ sign-off run. The rx_clk and shift figures of 1.1 were not measured apart from 1
 ECO kept the trees of 1.0. A top that balanced its clocks to the insertion of 1.0 or 1.1 must
 take the 28 ps later core_clk of 1.2 into account.
 
+Release 1.3: the 1.6 GHz grade
+------------------------------
+
+Release 1.3 carries the function of 1.1 with core_clk at 0.625 ns, built from synthesis on as
+the flow variant ``grade_1600`` (runs r14 to r16 in ``runs/``). Its limits are those of the
+1.406 GHz block with the core period at 0.625 ns: the port budgets stay in ps, so the block
+keeps 284 ps for a configuration input and 249 ps for an output (see the interface
+specification, The 1.6 GHz grade). What changes for the level above, against 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (1.406 GHz)
+     - Release 1.3 (1.6 GHz)
+   * - Outline and pins
+     - 276.009 x 185.455 um; pins on M4 (west, east) and M5 (south)
+     - the same outline, layers and edge regions; pin positions inside the regions moved
+       (``views/1.3/usb4_decode.lef``)
+   * - Liberty
+     - ``views/1.2/``
+     - ``views/1.3/usb4_decode_slow.lib``, ``views/1.3/usb4_decode_fast.lib``, written one
+       corner a session and read back within 0.41 ps (SS) and 0.47 ps (FF) of the layout
+   * - Clock insertion and skew, core_clk, SS / FF
+     - 325.7 and 45.4 ps at SS
+     - 317.0 and 33.9 ps / 213.7 and 29.2 ps
+   * - Clock insertion and skew, rx_clk, SS / FF
+     - 173.6 and 13.5 ps at SS
+     - 205.1 and 17.3 ps / 130.1 and 10.4 ps; the lanes' falling-edge registers are sinks of
+       the same tree, counted from the falling edge
+   * - Clock insertion and skew in shift mode (scan_clk through both OCCs), SS / FF
+     - 365.4 and 45.4 ps at SS
+     - 356.0 and 33.9 ps / 240.4 and 29.7 ps; scan_clk branches 8.2 ps apart at SS
+   * - Receive lanes
+     - taken at the rising edge of rx_clk
+     - taken at the falling edge, then at the rising edge as before: the hold check of a
+       lane input lies half an rx_clk period from its launch, and the receive inputs need
+       no hold cells (the Liberty's hold values of the lanes show it)
+   * - Scan chains
+     - 16 chains
+     - 16 chains, 1,070 to 1,478 flops; the 132 falling-edge lane registers are not in a
+       chain, the rising-edge port registers behind them are
+   * - Sideband divider after reset
+     - 175
+     - 199 (1 Mb/s at 0.625 ns)
+
+The clock figures come from ``make g16_checks`` (``scripts/clock_report.tcl``) on the final
+layout of r15f with the flow's extraction; the FF figures of 1.2 were not measured apart.
+A top that balanced its clocks to 1.2 must take 8.7 ps earlier core_clk and 31.5 ps later
+rx_clk at SS into account.
+
 Open items
 ----------
 

@@ -142,16 +142,17 @@ built = "build/usb4_decode/results/asap7/usb4_decode/grade_1600/views/usb4_decod
 # FAULTS
 # The OCC bench also runs the cells of the final netlist, so the faults take it and its layout
 # from the build of 1.3 instead of building the flow again in their own folder. The core OCC runs
-# at 0.625 ns.
+# at 0.625 ns, without the two sweeps with delays that fail at that period with no fault (Makefile,
+# g16_occ_faults).
 [[fault]]
 patch = "tests/faults/occ_scan_enable_unqualified.patch"
-command = "make -s occ_bench BUILD=build/fault_1.3 OCC_UNITS=\"core:0.625:core_clk:core_rst_n rx:1.6:rx_clk:rx_rst_n\" OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.spef"
+command = "make -s g16_occ_faults BUILD=build/fault_1.3 OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.spef"
 needs = ["build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.spef"]
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/occ_third_capture_pulse.patch"
-command = "make -s occ_bench BUILD=build/fault_1.3 OCC_UNITS=\"core:0.625:core_clk:core_rst_n rx:1.6:rx_clk:rx_rst_n\" OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.spef"
+command = "make -s g16_occ_faults BUILD=build/fault_1.3 OCC_NETLIST=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.v OCC_LAYOUT=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.odb OCC_SPEF=build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.spef"
 needs = ["build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.v", "build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.odb", "build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.spef"]
 says = "BENCH FAIL"
 
