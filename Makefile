@@ -264,10 +264,10 @@ check_flow: $(RESULTS)/6_final.def
 	  --drc-report $(REPORTS)/5_route_drc.rpt
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks for all three releases, the 1.0 layout through detailed routing with
+# Sign-off's function checks for all four releases, the 1.0 layout through detailed routing with
 # the four-state check of its netlist, the placed design held to the floorplan, the early constraint
 # check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
-# ECO and of release 1.2 run in make signoff.
+# ECO and of releases 1.2 and 1.3 run in make signoff.
 ci: function eco_function r12_function g16_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
   equivalence
 

@@ -728,6 +728,12 @@ specification, The 1.6 GHz grade). What changes for the level above, against 1.2
    * - Sideband divider after reset
      - 175
      - 199 (1 Mb/s at 0.625 ns)
+   * - Power on the workload at TT
+     - 182.3 mW, 112.9 mW of it in the macros
+     - 189.4 mW, 113.2 mW of it in the macros (run r16)
+   * - Static IR drop with the block's own straps as sources
+     - 1.28% VDD, 1.33% VSS
+     - 1.94% VDD, 1.51% VSS (run r16)
 
 The clock figures come from ``make g16_checks`` (``scripts/clock_report.tcl``) on the final
 layout of r15f with the flow's extraction; the FF figures of 1.2 were not measured apart.

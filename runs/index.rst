@@ -188,3 +188,33 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,718 / 14,724 / 14,435
      - r13_three_releases.rst
+   * - r14
+     - fb6ba1a
+     - 1.2 layout of r13 timed at 0.625 ns with sign-off's parasitics (``make speed_report_1.2``)
+     - -51.2
+     - -1,525.1 (func)
+     - +0.5
+     -
+     -
+     - 14,435
+     - r14_speed_report.rst
+   * - r15a to r15f
+     - fb6ba1a to b915f27
+     - layouts of release 1.3 (flow variant grade_1600), through the ECO round; r15b stopped at placement
+     - -36.3 (r15a), +8.6 (r15c), +3.6 (r15d), +13.8 (r15e), +11.1 (r15f)
+     - 0 from r15c on
+     - +6.0 to +6.3 (r15d +5.4)
+     - -
+     - 0 in r15f (sign-off)
+     - 14,435 (r15f)
+     - r15_grade_1600.rst
+   * - r16
+     - b915f27
+     - ``make g16_signoff SIGNOFF_ARGS=--record``, working build: 1.3 SIGNOFF OPEN (coverage, listed)
+     - +15.0
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 14,435
+     - r16_grade_1600_signoff.rst

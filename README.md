@@ -34,6 +34,13 @@ SIGNOFF_ARGS=--record` from a clean clone of commit `626b89b` with an empty buil
 passing on all three but the listed four-state misses of 1.0 and 1.1
 (`runs/r13_three_releases.rst`).
 
+Release 1.3, the 1.6 GHz grade of 1.2 (core_clk at 0.625 ns), is SIGNOFF OPEN on the
+working build (run r16, under Release 1.3): every check passes in func, shift and capture
+at 0.625 ns (setup +15.0 ps at SS, hold +2.4 ps at FF) and its goals are met (power 189.4 mW,
+725 hold cells, none on the receive inputs); the late-resolution runs of the bench fail at
+0.625 ns and stand in `signoff/pending`, so coverage is open. No clean-checkout
+`make signoff` of all four releases has run yet.
+
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
 that run passed (run r07, recorded in `runs/signoff.csv`). `signoff/pending` held no row
@@ -270,6 +277,86 @@ picture script's cell list) and the 24 macro clock gates in purple (class `clock
 Until release 1.3 the list gave these two kinds to the script as an ECO's `added` and
 `removed` cells, drawn in the same colours.
 
+## Release 1.3
+
+Release 1.3 is the function of 1.1, as implemented in 1.2, at the analyzer's faster bin:
+core_clk at 1.6 GHz (0.625 ns), with rx_clk, scan_clk, the outline, pins and edges as before.
+It is built from synthesis on as the flow variant `grade_1600`, beside 1.0, 1.1 and 1.2, whose
+final DEFs stay byte-equal to r13's (compared after the one shared-script change of 1.3, the
+tree-middle fix in `flow/clock_balance.tcl`). Its limits are `signoff/usb4_decode_1600.limits.toml`:
+those of the 1.406 GHz block with the core period at 0.625 ns and the port budgets in ps.
+
+* Sources: a copy of `rtl/`, `model/` and `tb/` under `build/usb4_decode/grade_1600_source/`
+  with the patches of 1.1 and 1.2, then `release_1.3/rtl.patch` (sideband divider reset 199,
+  1 Mb/s at 0.625 ns; receive lanes first taken at the falling edge of rx_clk, then by the
+  port register as before) and `release_1.3/bench.patch` with `release_1.3/design.patch`
+  (core period 0.625 ns, the model's divider reset). The locked bench passes through them.
+* Constraints: `release_1.3/constraints/`, core_clk at 625 ps and every one-period
+  exception of 1.0 at 625 ps, the output slew limit of 1.2; `synthesis.sdc` gives synthesis
+  alone a later arrival on the configuration inputs.
+* Flow: `release_1.3/config.mk` on the flow of 1.2: registers that drive outputs moved beside
+  their pins after global placement (`release_1.3/flow/place_ports.tcl`), falling-edge flops
+  kept out of the scan chains (`release_1.3/flow/scan_swap.tcl`), hold margins of 6 ps.
+* Sign-off: `signoff/usb4_decode_1.3.toml` with the 1600 limits and the power goal of
+  240 mW; views in `views/1.3/`; `make hold_buffers_1.3` holds the hold cells to 2,600 and
+  300 on the receive inputs; `make speed_report_1.3` times the layout at 0.625 ns by unit.
+
+The report that set the plan (the 1.2 layout at 0.625 ns, run r14), each fix with its
+report line and gain, and what failed on the way are in `runs/r14_speed_report.rst`,
+`runs/r15_grade_1600.rst` and `runs/r16_grade_1600_signoff.rst`.
+
+### Where release 1.3 stands
+
+The layout r15f (working build, files of commit `b915f27`) was signed off with `make
+g16_signoff SIGNOFF_ARGS=--record` (run r16): SIGNOFF OPEN, 29 checks passed, coverage open
+as listed. The project's checks passed on it, the OCC bench with its two listed misses.
+
+| Target | Limit or goal | Release 1.2 (r13) | Release 1.3 (r16) |
+|---|---|---|---|
+| core_clk period | | 0.7112 ns | 0.625 ns |
+| setup at SS, func and capture | >= 0 | +33.0 ps | +15.0 ps |
+| setup at SS, shift | >= 0 | +393.2 ps | +112.5 ps |
+| hold at FF, every mode | >= 0, goal +2 ps | +0.9 ps | +2.4 ps |
+| configuration input / output paths | 284 / 249 ps inside the block at 0.625 ns | -51.2 / -38.7 ps when timed at 0.625 ns (r14) | +14.8 / +37.8 ps |
+| insertion and skew at SS (core, rx, shift) | <= 380 and 60 ps | 325.7/45.4, 173.6/13.5, 365.4/45.4 ps | 317.0/33.9, 205.1/17.3, 356.0/33.9 ps |
+| SLVT share | <= 32% | 5.8% | 9.4% |
+| static IR drop | <= 3% per rail | 1.28% VDD, 1.33% VSS | 1.94% VDD, 1.51% VSS |
+| power on the workload, TT | goal <= 240 mW | 182.3 mW | 189.4 mW |
+| hold cells in all | goal <= 2,600 | 1,018 | 725 |
+| hold cells on the receive inputs | goal <= 300 | 557 (open) | 0 |
+| cell area | | 14,435.5 um2 | 14,435.2 um2 |
+| bench rate, latency, spread | >= 40 Gb/s, <= 200 cycles, <= 1 | 40, 155, 1 | 40, 155 (96.9 ns), 1 |
+| DRC, LVS | clean | clean | clean |
+| mutants | 85%, control 70% | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| OCC bench at the grade's period, SS and FF delays | two pulses a request, no short phase | pass (0.7112 ns) | pass but the two listed sweeps (0.625 ns) |
+
+What stays listed for 1.3:
+
+* Coverage is not measured: the five late-resolution runs of the bench fail at 0.625 ns.
+  Their synchronizer model takes bits late that changed up to 0.35 ns before an edge, and
+  at this clock some words then arrive a second cycle late (spread 2). Narrower windows
+  (up to 0.12 ns) keep the spread at 1 but bring no words into adjacent cycles, which those
+  runs require. The row in `signoff/pending` gives the measurements; the runs stay in.
+* The OCC bench's sweep of the core OCC with SS and with FF delays ends at its watchdog:
+  16 periods of 0.625 ns make one scan_clk period, so the phase of core_clk at a scan_clk
+  fall never moves and some sweep steps can never be placed inside the delayed views'
+  change window. `make g16_occ_bench` passes with these two runs as listed misses and
+  fails on any other; the OCC faults of 1.3 run the other cases.
+* The 132 falling-edge lane registers are not in the scan chains; the rising-edge port
+  registers behind them are. In a chain they shifted wrongly under the flush bench (r15e).
+* The configuration port's setup (+15.0 ps) rests on a synthesis-only input delay on the
+  configuration inputs. A skid register stage at the port, which would take the decode
+  off the input path, moves every command a cycle and fails the locked bench.
+* The weaknesses of 1.2 stand, except the receive-input hold cells. The one mutant that
+  survives in 1.2 beside those of 1.0 survives in 1.3 too.
+
+![Layout of release 1.3 (r15f): hold cells green, macro clock gates purple, output registers at their pins orange](doc/images/layout_1.3.png)
+
+The layout of release 1.3, run r15f (`make g16_picture`): rows, macros and M8/M9 straps as
+in the 1.0 picture, the 725 hold cells in green (class `hold`), the 24 macro clock gates in
+purple (class `clock_gate`) and the 301 registers moved to their output pins in orange
+(class `port_register`). No hold cell stands at the receive inputs on the west edge.
+
 ## Hand-off views
 
 `make views` writes every view from the final layout into
@@ -307,7 +394,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's function checks of all three releases (`signoff run --only
+It runs sign-off's function checks of all four releases (`signoff run --only
 lock,design,bench,coverage,mutants`), the OCC testbench, the four-state reset check on
 the RTL and on the final netlist,
 the flow at full size to the final routed layout with its ECO stage, a check that the
@@ -328,9 +415,18 @@ and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--
 it writes the runs' figures to `runs/signoff.csv`. With release 1.2 it took 3 hours 17 minutes in r13
 (2 hours 21 minutes for 1.0 and 1.1 alone in r10). Build results go to `build/`, which may be a link to a cache folder.
 
-CI also runs sign-off's function checks of releases 1.1 and 1.2 on their patched copies
-(`make eco_function`, `make r12_function`). The ECO layout and the layout of 1.2 are left
-out of CI for their time and run in `make signoff`.
+CI also runs sign-off's function checks of releases 1.1, 1.2 and 1.3 on their patched
+copies (`make eco_function`, `make r12_function`, `make g16_function`; the last ends
+SIGNOFF PARTIAL with its listed coverage row open). The ECO layout and the layouts of 1.2
+and 1.3 are left out of CI for their time and run in `make signoff`.
+
+For release 1.3, `make signoff` runs its flow, views and checks (`make g16_signoff_inputs`)
+after those of 1.2 in the same background make, then, after the sign-offs of 1.0, 1.1 and
+1.2, the speed report of 1.2 at 0.625 ns, the sign-off of 1.3, its speed report and the
+recovery reports. That whole run of four releases has not been timed from a clean checkout
+yet; its parts took 3 hours 17 minutes for 1.0 to 1.2 (r13), and about 10 minutes for the
+1.3 layout from its floorplan and 63 minutes for the 1.3 checks and sign-off in the working build (r15f, r16),
+with one sign-off at a time (peak 34.6 GB in r12d).
 
 For release 1.2, `make signoff` runs its flow, views and checks (`make r12_signoff_inputs`:
 the layout, `make r12_views_check`, `make r12_checks`, the OCC testbench, the four-state
