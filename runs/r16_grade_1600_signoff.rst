@@ -137,6 +137,16 @@ a 14% higher clock. Sign-off's workload windows differ: 15.23 us and 2,884 nJ fo
 against 15.63 us and 2,848 nJ for 1.2, so the energy of the workload rose by 1.2%; the
 fixed macro power (76.0 mW) does not scale with the clock.
 
+Hold margin
+-----------
+
+The ECO round of r15f read hold +6.0 ps at FF on the flow's extraction with the 6 ps margin;
+sign-off read +2.4 ps. The gap is 3.6 ps, against 1.6 ps (r10) and 2.5 ps (r12d) from which
+the margin was set, so the goal of +2 ps is met with 0.4 ps to spare. The worst hold end in
+sign-off is a context result register into a statistics memory pin at FF
+(``make speed_report_1.3``: ``u_up_context.result_q[177]`` to ``u_stats_ram``, +2.4 ps), a
+macro with a typical-only view.
+
 What was not done in this run
 -----------------------------
 

@@ -347,6 +347,9 @@ What stays listed for 1.3:
 * The configuration port's setup (+15.0 ps) rests on a synthesis-only input delay on the
   configuration inputs. A skid register stage at the port, which would take the decode
   off the input path, moves every command a cycle and fails the locked bench.
+* Hold at FF is +2.4 ps in sign-off against +6.0 ps in the routed ECO round's own timing:
+  3.6 ps apart, more than the 2.5 ps of r12d from which the 6 ps margin was set. The goal
+  of +2 ps is met with 0.4 ps to spare.
 * The weaknesses of 1.2 stand, except the receive-input hold cells. The one mutant that
   survives in 1.2 beside those of 1.0 survives in 1.3 too.
 
