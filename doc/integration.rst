@@ -735,6 +735,13 @@ specification, The 1.6 GHz grade). What changes for the level above, against 1.2
      - 1.28% VDD, 1.33% VSS
      - 1.94% VDD, 1.51% VSS (run r16)
 
+The timing exceptions of 1.3 (``release_1.3/constraints/asynchronous.sdc`` and the mode
+files) are those of the exception table above, each with the same proof or bench assertion,
+with every bound of one core period at 625 ps in place of 711.2 ps. The bound from
+``scan_en`` to the OCCs' functional synchronizers in shift mode is the input budget plus one
+core period, 1,625 ps, where 1.0 rounds the same sum up to 2,000 ps. ``make g16_checks``
+reads each exception back on the final netlist at 0.625 ns.
+
 The clock figures come from ``make g16_checks`` (``scripts/clock_report.tcl``) on the final
 layout of r15f with the flow's extraction; the FF figures of 1.2 were not measured apart.
 A top that balanced its clocks to 1.2 must take 8.7 ps earlier core_clk and 31.5 ps later
