@@ -739,7 +739,7 @@ The timing exceptions of 1.3 (``release_1.3/constraints/asynchronous.sdc`` and t
 files) are those of the exception table above, each with the same proof or bench assertion,
 with every bound of one core period at 625 ps in place of 711.2 ps. The bound from
 ``scan_en`` to the OCCs' functional synchronizers in shift mode is the input budget plus one
-core period, 1,625 ps, where 1.0 rounds the same sum up to 2,000 ps. ``make g16_checks``
+core period, 1,625 ps; 1.0 states the same rule and sets 2,000 ps (the sum is 1,711 ps there). ``make g16_checks``
 reads each exception back on the final netlist at 0.625 ns.
 
 The clock figures come from ``make g16_checks`` (``scripts/clock_report.tcl``) on the final
