@@ -218,3 +218,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,435
      - r16_grade_1600_signoff.rst
+   * - r17
+     - 794db23
+     - ``make g16_signoff SIGNOFF_ARGS=--record``, clean clone, empty build: 1.3 SIGNOFF OPEN (coverage, listed); DEF byte-equal to r15f
+     - +15.0
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 14,435
+     - r16_grade_1600_signoff.rst

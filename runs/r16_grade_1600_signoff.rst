@@ -147,10 +147,21 @@ sign-off is a context result register into a statistics memory pin at FF
 (``make speed_report_1.3``: ``u_up_context.result_q[177]`` to ``u_stats_ram``, +2.4 ps), a
 macro with a typical-only view.
 
-What was not done in this run
------------------------------
+r17: release 1.3 from a clean checkout
+--------------------------------------
 
-* It is not the clean-checkout ``make signoff`` of all four releases that the release
+Run r17 is ``make g16_signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit ``794db23``
+with an empty build folder (19:30 to 20:58 UTC, 88 minutes, 8 threads for the flow): synthesis,
+the layout, the views and their read-back, the project's checks and the sign-off of 1.3 alone.
+SIGNOFF OPEN usb4_decode_1.3, 29 checks passed (lock compared against the locked files), open
+only the listed coverage row. Its final DEF is byte-equal to r15f's in the working build, and
+its recorded rows in ``runs/signoff.csv`` equal r16's. The machine's memory use, sampled every
+15 s, peaked at 37.5 GB while ``.ci/run`` ran in a third clone beside it.
+
+What was not done in these runs
+-------------------------------
+
+* Neither is the clean-checkout ``make signoff`` of all four releases that the release
   asks for; see the README's release 1.3 section.
 * The final DEFs of 1.0 and 1.2 were rebuilt in the working build after the
   ``flow/clock_balance.tcl`` fix and compared byte for byte with r13's (equal); 1.1 starts

@@ -35,11 +35,13 @@ passing on all three but the listed four-state misses of 1.0 and 1.1
 (`runs/r13_three_releases.rst`).
 
 Release 1.3, the 1.6 GHz grade of 1.2 (core_clk at 0.625 ns), is SIGNOFF OPEN on the
-working build (run r16, under Release 1.3): every check passes in func, shift and capture
-at 0.625 ns (setup +15.0 ps at SS, hold +2.4 ps at FF) and its goals are met (power 189.4 mW,
-725 hold cells, none on the receive inputs); the late-resolution runs of the bench fail at
-0.625 ns and stand in `signoff/pending`, so coverage is open. No clean-checkout
-`make signoff` of all four releases has run yet.
+working build (run r16) and from a clean checkout (run r17, `make g16_signoff` in a fresh
+clone of commit `794db23` with an empty build folder, 88 minutes, final DEF byte-equal to
+r16's): every check passes in func, shift and capture at 0.625 ns (setup +15.0 ps at SS,
+hold +2.4 ps at FF) and its goals are met (power 189.4 mW, 725 hold cells, none on the
+receive inputs); the late-resolution runs of the bench fail at 0.625 ns and stand in
+`signoff/pending`, so coverage is open. No clean-checkout `make signoff` of all four
+releases together has run yet.
 
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
@@ -310,6 +312,9 @@ report line and gain, and what failed on the way are in `runs/r14_speed_report.r
 The layout r15f (working build, files of commit `b915f27`) was signed off with `make
 g16_signoff SIGNOFF_ARGS=--record` (run r16): SIGNOFF OPEN, 29 checks passed, coverage open
 as listed. The project's checks passed on it, the OCC bench with its two listed misses.
+Run r17 did the same from a fresh clone of commit `794db23` with an empty build folder in
+88 minutes, with the same verdict, a byte-equal final DEF and equal recorded rows
+(`runs/r16_grade_1600_signoff.rst`). The figures below are those of r16 and r17.
 
 | Target | Limit or goal | Release 1.2 (r13) | Release 1.3 (r16) |
 |---|---|---|---|
@@ -420,7 +425,10 @@ it writes the runs' figures to `runs/signoff.csv`. With release 1.2 it took 3 ho
 
 CI also runs sign-off's function checks of releases 1.1, 1.2 and 1.3 on their patched
 copies (`make eco_function`, `make r12_function`, `make g16_function`; the last ends
-SIGNOFF PARTIAL with its listed coverage row open). The ECO layout and the layouts of 1.2
+SIGNOFF PARTIAL with its listed coverage row open). `.ci/run` on a fresh clone of commit
+`ac69b10` with an empty HOME (later commits change documents, comments and the wording of a pending row) passed in
+3,697 s (61.6 minutes) on this machine, beside the clean build and sign-off of 1.3 in
+another clone (run r17); CI stops at 180 minutes. The ECO layout and the layouts of 1.2
 and 1.3 are left out of CI for their time and run in `make signoff`.
 
 For release 1.3, `make signoff` runs its flow, views and checks (`make g16_signoff_inputs`)
@@ -429,7 +437,8 @@ after those of 1.2 in the same background make, then, after the sign-offs of 1.0
 recovery reports. That whole run of four releases has not been timed from a clean checkout
 yet; its parts took 3 hours 17 minutes for 1.0 to 1.2 (r13), and about 10 minutes for the
 1.3 layout from its floorplan and 63 minutes for the 1.3 checks and sign-off in the working build (r15f, r16),
-with one sign-off at a time (peak 34.6 GB in r12d).
+and 88 minutes for 1.3 alone from a clean checkout (r17), with one sign-off at a time (one
+sign-off peaked at 34.6 GB in r12d; the machine at 37.5 GB during r17 with CI beside it).
 
 For release 1.2, `make signoff` runs its flow, views and checks (`make r12_signoff_inputs`:
 the layout, `make r12_views_check`, `make r12_checks`, the OCC testbench, the four-state
