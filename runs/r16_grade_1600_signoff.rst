@@ -99,7 +99,8 @@ Targets
      - 5 of 5
 
 The 1.2 figures at 0.7112 ns are r13's recorded rows; r14 is the report of
-``runs/r14_speed_report.rst``. The 1.3 insertion and skew figures are the project's clock
+``runs/r14_speed_report.rst``, which timed the 1.2 layout at 0.625 ns for setup at SS and for
+hold at FF only (TT, and setup at FF, were not timed there). The 1.3 insertion and skew figures are the project's clock
 report (``make g16_checks``, flow extraction); sign-off's own clocks check passed (clock
 slew 42.1 ps, port-register skew 7.6 ps core and 7.1 ps rx at SS). Sign-off's setup and hold
 are per corner over all three modes; func and capture give the same figures, and shift the
