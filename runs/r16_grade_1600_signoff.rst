@@ -79,7 +79,7 @@ Targets
      - 14,435.2 um2
    * - bench: rate, latency, spread
      - >= 40 Gb/s, <= 200 cycles, <= 1
-     - 40, 155, 1
+     - 40, 154 (109.5 ns), 1
      - -
      - 40, 155 (96.9 ns), 1
    * - DRC, LVS

@@ -330,7 +330,7 @@ Run r17 did the same from a fresh clone of commit `794db23` with an empty build 
 | hold cells in all | goal <= 2,600 | 1,018 | 725 |
 | hold cells on the receive inputs | goal <= 300 | 557 (open) | 0 |
 | cell area | | 14,435.5 um2 | 14,435.2 um2 |
-| bench rate, latency, spread | >= 40 Gb/s, <= 200 cycles, <= 1 | 40, 155, 1 | 40, 155 (96.9 ns), 1 |
+| bench rate, latency, spread | >= 40 Gb/s, <= 200 cycles, <= 1 | 40, 154 (109.5 ns), 1 | 40, 155 (96.9 ns), 1 |
 | DRC, LVS | clean | clean | clean |
 | mutants | 85%, control 70% | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
 | OCC bench at the grade's period, SS and FF delays | two pulses a request, no short phase | pass (0.7112 ns) | pass but the two listed sweeps (0.625 ns) |
