@@ -228,3 +228,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,435
      - r16_grade_1600_signoff.rst
+   * - r18
+     - 52e9f9a
+     - ``make late_probe_1.3``: the five late-resolution runs on the 1.3 sources and two crossing-FIFO experiments at windows of 0.12 to 0.6 ns (RTL bench, no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r18_late_resolution.rst

@@ -338,10 +338,16 @@ Run r17 did the same from a fresh clone of commit `794db23` with an empty build 
 What stays listed for 1.3:
 
 * Coverage is not measured: the five late-resolution runs of the bench fail at 0.625 ns.
-  Their synchronizer model takes bits late that changed up to 0.35 ns before an edge, and
-  at this clock some words then arrive a second cycle late (spread 2). Narrower windows
-  (up to 0.12 ns) keep the spread at 1 but bring no words into adjacent cycles, which those
-  runs require. The row in `signoff/pending` gives the measurements; the runs stay in.
+  Their synchronizer model takes a bit late that changed up to 0.35 ns before a core edge.
+  Run r18 (`make late_probe_1.3`, `runs/r18_late_resolution.rst`) found why on the RTL
+  bench: at 0.625 ns two words come a cycle apart only if a change made more than
+  1.6 - 2 x 0.625 = 0.35 ns before the edge is taken late, so the bench's window can never
+  give the queue overlap that two runs require; and every window over 0.125 ns, the phase
+  boundary that the five rx_clk cycles from a word's cadence edge to its write pointer set at
+  this clock, gives a spread of 2. Passing the write pointer at the falling edge of rx_clk
+  moves that boundary to 0.575 ns, and all five runs then pass at every window from 0.39 to
+  0.55 ns; neither that change nor a wider window is in release 1.3. The row in
+  `signoff/pending` gives the cause and the attempts; the runs stay in.
 * The OCC bench's sweep of the core OCC with SS and with FF delays ends at its watchdog:
   16 periods of 0.625 ns make one scan_clk period, so the phase of core_clk at a scan_clk
   fall never moves and some sweep steps can never be placed inside the delayed views'
@@ -465,9 +471,10 @@ and the steps they run.
 | `constraints/` | SDC for func, shift and capture, by clock and interface |
 | `flow/` | flow settings and the floorplan, grid, scan, clock and ECO hooks |
 | `scripts/` | own checks and the layout picture |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and 1.3, the specification's limits and the open items |
 | `release_1.2/` | release 1.2: RTL patch, constraints, flow settings and hooks |
+| `release_1.3/` | release 1.3: RTL, bench and design patches, constraints, flow settings and hooks; `probes/` holds two crossing-FIFO experiments of run r18 that are not in the release |
 | `doc/` | design plan, interface specification, design review, integration notes |
 | `runs/` | run table and run records |
-| `views/` | the committed LEF and Liberty of the block, the Liberty of 1.1 in `views/1.1/` and the views of 1.2 in `views/1.2/` (generated) |
+| `views/` | the committed LEF and Liberty of the block, the Liberty of 1.1 in `views/1.1/` and the views of 1.2 and 1.3 in `views/1.2/` and `views/1.3/` (generated) |
 | `tools/` | everything that names the team's tools |
