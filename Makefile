@@ -877,26 +877,22 @@ speed_report_1.3:
 	$(call speed_report,$(G16_RESULTS),$(BUILD)/signoff/usb4_decode_1.3,speed_1.3)
 
 # LATE-RESOLUTION PROBE OF 1.3
-# The [[extra_bench]] runs of the 1.3 configuration on the 1.3 sources and on two experiments that
-# are not in release 1.3: one more rx_clk register ahead of each crossing FIFO
-# (release_1.3/probes/write_stage.patch) and the write pointer passed to the reader at the falling
-# edge of rx_clk (release_1.3/probes/write_pointer_fall.patch); each at the bench's own
-# synchronizer-model window and at others
-# (runs/r18_late_resolution.rst). It gives figures, not a verdict, and is not part of make signoff
-# or make ci; it fails only when a run cannot be made or read.
-LATE_PROBE_WINDOWS ?= default,0.12,0.13,0.39,0.41,0.45,0.55,0.6
+# The [[extra_bench]] runs of the 1.3 configuration on the 1.3 sources at the bench's own
+# synchronizer-model window (0.45 ns in the 1.3 bench copy) and at others, by the simulator
+# (runs/r18_late_resolution.rst, runs/r20_late_resolution_fix.rst). It gives figures, not a verdict,
+# and is not part of make signoff or make ci; it fails only when a run cannot be made or read.
+# LATE_PROBE_PATCH names an experiment applied to the copy first: release_1.3/probes/write_stage.patch
+# applies to the 1.3 sources; run r18 ran it, and the falling-edge write pointer that 1.3 now has,
+# on the sources of commit 52e9f9a.
+LATE_PROBE_WINDOWS ?= default,0.12,0.13,0.35,0.39,0.41,0.45,0.55,0.6
 LATE_PROBE_JOBS ?= 4
 LATE_PROBE_DIR := $(WORK)/late_probe_1.3
-
-define late_probe
-	@mkdir -p $(LATE_PROBE_DIR)
-	@python3 tools/late_probe.py --config signoff/usb4_decode_1.3.toml --source $(G16_SOURCE) \
-	  --work $(LATE_PROBE_DIR) --name $(1) $(if $(2),--patch $(2)) --windows $(LATE_PROBE_WINDOWS) \
-	  --jobs $(LATE_PROBE_JOBS) > $(LATE_PROBE_DIR)/$(1).txt; status=$$?; cat $(LATE_PROBE_DIR)/$(1).txt; exit $$status
-endef
+LATE_PROBE_NAME ?= $(if $(LATE_PROBE_PATCH),$(basename $(notdir $(LATE_PROBE_PATCH))),grade_1600)
 
 .PHONY: late_probe_1.3
 late_probe_1.3: g16_source
-	$(call late_probe,grade_1600,)
-	$(call late_probe,write_stage,release_1.3/probes/write_stage.patch)
-	$(call late_probe,write_pointer_fall,release_1.3/probes/write_pointer_fall.patch)
+	@mkdir -p $(LATE_PROBE_DIR)
+	@python3 tools/late_probe.py --config signoff/usb4_decode_1.3.toml --source $(G16_SOURCE) \
+	  --work $(LATE_PROBE_DIR) --name $(LATE_PROBE_NAME) $(if $(LATE_PROBE_PATCH),--patch $(LATE_PROBE_PATCH)) \
+	  --windows $(LATE_PROBE_WINDOWS) --jobs $(LATE_PROBE_JOBS) > $(LATE_PROBE_DIR)/$(LATE_PROBE_NAME).txt; \
+	  status=$$?; cat $(LATE_PROBE_DIR)/$(LATE_PROBE_NAME).txt; exit $$status

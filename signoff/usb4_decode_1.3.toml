@@ -104,8 +104,8 @@ reason = "sideband wires, asynchronous outside pins"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dn_fifo.u_writer.write_gray", "u_up_fifo.u_writer.write_gray"]
-reason = "Gray-coded write pointer of the crossing FIFO"
+from = ["u_dn_fifo.write_gray_fall", "u_up_fifo.write_gray_fall"]
+reason = "Gray-coded write pointer of the crossing FIFO, handed over from a register on the falling edge of rx_clk"
 
 [[crossing]]
 scheme = "synchroniser"
