@@ -238,3 +238,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      -
      -
      - r18_late_resolution.rst
+   * - r19
+     - 67a2def
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone, empty build, all four releases (3 h 26 min): 1.0 and 1.1 SIGNOFF PASS, 1.2 OPEN (cell area, listed), 1.3 OPEN (coverage, listed); final DEFs byte-equal to r13 and r17
+     - +15.0 (1.3)
+     - 0
+     - +2.4 (1.3)
+     - 0
+     - 0
+     - 14,435 (1.3)
+     - r19_four_releases.rst

@@ -426,8 +426,8 @@ whole sign-off of 1.0. It then does the same for release 1.1 on the ECO layout
 (`make eco_signoff`: the ECO, its views and read-back, `make eco_checks`, the OCC
 testbench and the four-state check on the ECO netlist, equivalence with the patched RTL,
 and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--record`
-it writes the runs' figures to `runs/signoff.csv`. With release 1.2 it took 3 hours 17 minutes in r13
-(2 hours 21 minutes for 1.0 and 1.1 alone in r10). Build results go to `build/`, which may be a link to a cache folder.
+it writes the runs' figures to `runs/signoff.csv`. With all four releases it took 3 hours
+26 minutes in r19 (3 hours 17 minutes for 1.0 to 1.2 in r13). Build results go to `build/`, which may be a link to a cache folder.
 
 CI also runs sign-off's function checks of releases 1.1, 1.2 and 1.3 on their patched
 copies (`make eco_function`, `make r12_function`, `make g16_function`; the last ends
@@ -440,11 +440,13 @@ and 1.3 are left out of CI for their time and run in `make signoff`.
 For release 1.3, `make signoff` runs its flow, views and checks (`make g16_signoff_inputs`)
 after those of 1.2 in the same background make, then, after the sign-offs of 1.0, 1.1 and
 1.2, the speed report of 1.2 at 0.625 ns, the sign-off of 1.3, its speed report and the
-recovery reports. That whole run of four releases has not been timed from a clean checkout
-yet; its parts took 3 hours 17 minutes for 1.0 to 1.2 (r13), and about 10 minutes for the
-1.3 layout from its floorplan and 63 minutes for the 1.3 checks and sign-off in the working build (r15f, r16),
-and 88 minutes for 1.3 alone from a clean checkout (r17), with one sign-off at a time (one
-sign-off peaked at 34.6 GB in r12d; the machine at 37.5 GB during r17 with CI beside it).
+recovery reports. The whole run of four releases from a clean clone (run r19, commit
+`67a2def`, empty build folder, 8 threads a tool) took 3 hours 26 minutes: the flows and
+checks of 1.2 and 1.3 were done 51 minutes in, beside those of 1.0, and the four sign-offs,
+one at a time, took 51, 43, 37 and 41 minutes. Its memory use peaked at 35.2 GB (the 1.0
+sign-off beside the two background flows; the machine reached 36.2 GB with a layout of the
+working build beside it). Release 1.3 changed after r19 (run r20), and the run has not been
+repeated with it; `runs/r19_four_releases.rst` has the times of each part.
 
 For release 1.2, `make signoff` runs its flow, views and checks (`make r12_signoff_inputs`:
 the layout, `make r12_views_check`, `make r12_checks`, the OCC testbench, the four-state
