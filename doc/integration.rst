@@ -687,7 +687,8 @@ Release 1.3: the 1.6 GHz grade
 ------------------------------
 
 Release 1.3 carries the function of 1.1 with core_clk at 0.625 ns, built from synthesis on as
-the flow variant ``grade_1600`` (runs r14 to r16 in ``runs/``). Its limits are those of the
+the flow variant ``grade_1600`` (runs r14 to r20 in ``runs/``; the figures below are those of
+r20). Its limits are those of the
 1.406 GHz block with the core period at 0.625 ns: the port budgets stay in ps, so the block
 keeps 284 ps for a configuration input and 249 ps for an output (see the interface
 specification, The 1.6 GHz grade). What changes for the level above, against 1.2:
@@ -705,17 +706,17 @@ specification, The 1.6 GHz grade). What changes for the level above, against 1.2
    * - Liberty
      - ``views/1.2/``
      - ``views/1.3/usb4_decode_slow.lib``, ``views/1.3/usb4_decode_fast.lib``, written one
-       corner a session and read back within 0.41 ps (SS) and 0.47 ps (FF) of the layout
+       corner a session and read back within 0.41 ps (SS) and 0.42 ps (FF) of the layout
    * - Clock insertion and skew, core_clk, SS / FF
      - 325.7 and 45.4 ps at SS
-     - 317.0 and 33.9 ps / 213.7 and 29.2 ps
+     - 326.8 and 48.4 ps / 212.2 and 29.3 ps
    * - Clock insertion and skew, rx_clk, SS / FF
      - 173.6 and 13.5 ps at SS
-     - 205.1 and 17.3 ps / 130.1 and 10.4 ps; the lanes' falling-edge registers are sinks of
-       the same tree, counted from the falling edge
+     - 198.7 and 22.9 ps / 126.5 and 16.6 ps; the falling-edge registers (lanes and the
+       crossing FIFOs' write pointers) are sinks of the same tree, counted from the falling edge
    * - Clock insertion and skew in shift mode (scan_clk through both OCCs), SS / FF
      - 365.4 and 45.4 ps at SS
-     - 356.0 and 33.9 ps / 240.4 and 29.7 ps; scan_clk branches 8.2 ps apart at SS
+     - 368.0 and 48.4 ps / 242.6 and 32.3 ps; scan_clk branches 11.4 ps apart at SS
    * - Receive lanes
      - taken at the rising edge of rx_clk
      - taken at the falling edge, then at the rising edge as before: the hold check of a
@@ -723,28 +724,31 @@ specification, The 1.6 GHz grade). What changes for the level above, against 1.2
        no hold cells (the Liberty's hold values of the lanes show it)
    * - Scan chains
      - 16 chains
-     - 16 chains, 1,070 to 1,478 flops; the 132 falling-edge lane registers are not in a
-       chain, the rising-edge port registers behind them are
+     - 16 chains, 1,070 to 1,478 flops; the 142 falling-edge registers (132 lane registers,
+       10 write-pointer registers of the crossing FIFOs) are not in a chain, the rising-edge
+       registers beside them are
    * - Sideband divider after reset
      - 175
      - 199 (1 Mb/s at 0.625 ns)
    * - Power on the workload at TT
      - 182.3 mW, 112.9 mW of it in the macros
-     - 189.4 mW, 113.2 mW of it in the macros (run r16)
+     - 189.5 mW, 113.1 mW of it in the macros (run r20)
    * - Static IR drop with the block's own straps as sources
      - 1.28% VDD, 1.33% VSS
-     - 1.94% VDD, 1.51% VSS (run r16)
+     - 1.62% VDD, 1.41% VSS (run r20)
 
 The timing exceptions of 1.3 (``release_1.3/constraints/asynchronous.sdc`` and the mode
 files) are those of the exception table above, each with the same proof or bench assertion,
 with every bound of one core period at 625 ps in place of 711.2 ps. The bound from
 ``scan_en`` to the OCCs' functional synchronizers in shift mode is the input budget plus one
 core period, 1,625 ps; 1.0 states the same rule and sets 2,000 ps (the sum is 1,711 ps there). ``make g16_checks``
-reads each exception back on the final netlist at 0.625 ns.
+reads each exception back on the final netlist at 0.625 ns. The write-pointer crossing of each
+FIFO starts in 1.3 at its falling-edge register ``write_gray_fall`` in place of the writer's
+``write_gray`` (sign-off's crossing entry names it); the SDC bounds it by clock, unchanged.
 
 The clock figures come from ``make g16_checks`` (``scripts/clock_report.tcl``) on the final
-layout of r15f with the flow's extraction; the FF figures of 1.2 were not measured apart.
-A top that balanced its clocks to 1.2 must take 8.7 ps earlier core_clk and 31.5 ps later
+layout of r20 with the flow's extraction; the FF figures of 1.2 were not measured apart.
+A top that balanced its clocks to 1.2 must take 1.1 ps later core_clk and 25.1 ps later
 rx_clk at SS into account.
 
 Open items

@@ -754,7 +754,11 @@ behaviour above counted in core cycles stay as they are. What changes with the c
 The receive lanes keep their budget: valid from 640 ps after the ``rx_clk`` edge that
 launches them to the next one. In 1.3 the block first takes them at the falling edge of
 ``rx_clk`` and then at the rising edge, as before, so every receive word reaches the
-decoder in the same ``rx_clk`` cycle as in 1.2; nothing else at the pins changes. The
+decoder in the same ``rx_clk`` cycle as in 1.2; nothing else at the pins changes. Each crossing
+FIFO of 1.3 hands its write pointer to the core side from a register on the falling edge of
+``rx_clk``, half an ``rx_clk`` period (1.28 core cycles) after the entry is written, so a word
+leaves the FIFO that much later than in 1.2 at the same clock: the bench measured a receive-to-output
+latency of at most 157 core cycles (98.1 ns), spread 1. The
 ``cfg_ready`` and response timing in core cycles, and every limit in core cycles above
 (register reads answered within 16 cycles, loads of the time base at least 256 cycles
 apart, the trigger units' 20-cycle window), are those of release 1.1.

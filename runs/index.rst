@@ -248,3 +248,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,435 (1.3)
      - r19_four_releases.rst
+   * - r20
+     - 5e8c16a
+     - 1.3 with the falling-edge write pointer and the 0.45 ns model window: ``make g16_signoff_inputs`` and ``make g16_signoff SIGNOFF_ARGS=--record`` (working build): 1.3 SIGNOFF PASS, 30 checks
+     - +34.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 14,441
+     - r20_late_resolution_fix.rst

@@ -26,7 +26,8 @@ Variants:
 * ``grade_1600``: the 1.3 sources of runs r16 and r17, unpatched.
 * ``write_stage`` (``release_1.3/probes/write_stage.patch``): one more rx_clk register ahead of each
   crossing FIFO's write port (93 registers a FIFO).
-* ``write_pointer_fall`` (``release_1.3/probes/write_pointer_fall.patch``): the write pointer handed
+* ``write_pointer_fall`` (``release_1.3/probes/write_pointer_fall.patch`` at commit ``52e9f9a``, since
+  taken into ``release_1.3/rtl.patch``): the write pointer handed
   to the reader's synchronizer from a register on the falling edge of rx_clk (5 registers a FIFO);
   the entry is still written at the rising edge, half a period before the pointer shows it.
 
@@ -134,11 +135,12 @@ comment), and the phases are set by clock insertion and clock-to-output delays, 
 spread nor adjacent words there depend on N. The probe shows what the bench's model needs at the
 new period, not a behaviour of the block.
 
-What it means for 1.3
+What it meant for 1.3
 ---------------------
 
-Coverage stays open for 1.3; the pending row now gives this cause and these attempts. Neither
-change went into release 1.3:
+Written when the probe ran (commit ``e3eba32``); the next step below was then taken, and run r20
+(``runs/r20_late_resolution_fix.rst``) gives its result. Coverage stayed open for 1.3, with the
+pending row giving this cause and these attempts. Neither change went into release 1.3 then:
 
 * At the bench's window the two queue-overlap runs fail for any of the three designs. Closing them
   needs the window set above 0.35 ns for 1.3, a setting of the bench's model for the new period

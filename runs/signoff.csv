@@ -33,23 +33,23 @@ usb4_decode_1.2,setup_slack_ns,0.033003
 usb4_decode_1.2,synth_cells,76774
 usb4_decode_1.2,timed_endpoints,167182
 usb4_decode_1.2,wire_length_um,967054
-usb4_decode_1.3,bench_cycles,22229
-usb4_decode_1.3,bench_latency_max_cycles,155
+usb4_decode_1.3,bench_cycles,22231
+usb4_decode_1.3,bench_latency_max_cycles,157
 usb4_decode_1.3,bench_latency_spread_cycles,1
 usb4_decode_1.3,bench_sustained_gbps,40
-usb4_decode_1.3,cell_area_um2,14435.2
+usb4_decode_1.3,cell_area_um2,14440.9
 usb4_decode_1.3,core_area_um2,49145.8
 usb4_decode_1.3,die_area_um2,51187.2
 usb4_decode_1.3,excepted_endpoints,22058
 usb4_decode_1.3,exceptions,30
-usb4_decode_1.3,hold_slack_ns,0.002384
+usb4_decode_1.3,hold_slack_ns,0.004258
 usb4_decode_1.3,max_delays_ns,12.25
 usb4_decode_1.3,period_ns,0.625
-usb4_decode_1.3,power_mw,189.367
-usb4_decode_1.3,setup_slack_ns,0.014953
-usb4_decode_1.3,synth_cells,77713
-usb4_decode_1.3,timed_endpoints,167578
-usb4_decode_1.3,wire_length_um,920628
+usb4_decode_1.3,power_mw,189.463
+usb4_decode_1.3,setup_slack_ns,0.034627
+usb4_decode_1.3,synth_cells,77719
+usb4_decode_1.3,timed_endpoints,167608
+usb4_decode_1.3,wire_length_um,934569
 usb4_decode_eco,bench_cycles,19872
 usb4_decode_eco,bench_latency_max_cycles,154
 usb4_decode_eco,bench_latency_spread_cycles,1

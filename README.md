@@ -34,14 +34,15 @@ SIGNOFF_ARGS=--record` from a clean clone of commit `626b89b` with an empty buil
 passing on all three but the listed four-state misses of 1.0 and 1.1
 (`runs/r13_three_releases.rst`).
 
-Release 1.3, the 1.6 GHz grade of 1.2 (core_clk at 0.625 ns), is SIGNOFF OPEN on the
-working build (run r16) and from a clean checkout (run r17, `make g16_signoff` in a fresh
-clone of commit `794db23` with an empty build folder, 88 minutes, final DEF byte-equal to
-r16's): every check passes in func, shift and capture at 0.625 ns (setup +15.0 ps at SS,
-hold +2.4 ps at FF) and its goals are met (power 189.4 mW, 725 hold cells, none on the
-receive inputs); the late-resolution runs of the bench fail at 0.625 ns and stand in
-`signoff/pending`, so coverage is open. No clean-checkout `make signoff` of all four
-releases together has run yet.
+Release 1.3, the 1.6 GHz grade of 1.2 (core_clk at 0.625 ns), is SIGNOFF PASS on the
+working build (run r20, files of commit `5e8c16a`): every check passes in func, shift and
+capture at 0.625 ns (setup +34.6 ps at SS, hold +4.3 ps at FF), coverage included, and its
+goals are met (power 189.5 mW, 563 hold cells, none on the receive inputs). r20 carries the
+crossing FIFOs' write pointer at the falling edge of rx_clk and the late-resolution model's
+window for 0.625 ns, which run r18 found to be what the bench's late-resolution runs need
+there. One `make signoff` of all four releases from a clean clone (run r19, commit `67a2def`,
+3 hours 26 minutes) gave SIGNOFF PASS for 1.0 and 1.1 and SIGNOFF OPEN with only the listed
+rows for 1.2 and for the 1.3 of before r20; that run has not been repeated with r20's 1.3.
 
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
@@ -291,8 +292,10 @@ those of the 1.406 GHz block with the core period at 0.625 ns and the port budge
 * Sources: a copy of `rtl/`, `model/` and `tb/` under `build/usb4_decode/grade_1600_source/`
   with the patches of 1.1 and 1.2, then `release_1.3/rtl.patch` (sideband divider reset 199,
   1 Mb/s at 0.625 ns; receive lanes first taken at the falling edge of rx_clk, then by the
-  port register as before) and `release_1.3/bench.patch` with `release_1.3/design.patch`
-  (core period 0.625 ns, the model's divider reset). The locked bench passes through them.
+  port register as before; each crossing FIFO's write pointer handed to the reader from a
+  falling-edge register) and `release_1.3/bench.patch` with `release_1.3/design.patch`
+  (core period 0.625 ns, the model's divider reset, the late-resolution model's window of
+  0.45 ns). The locked bench passes through them.
 * Constraints: `release_1.3/constraints/`, core_clk at 625 ps and every one-period
   exception of 1.0 at 625 ps, the output slew limit of 1.2; `synthesis.sdc` gives synthesis
   alone a later arrival on the configuration inputs.
@@ -305,70 +308,69 @@ those of the 1.406 GHz block with the core period at 0.625 ns and the port budge
 
 The report that set the plan (the 1.2 layout at 0.625 ns, run r14), each fix with its
 report line and gain, and what failed on the way are in `runs/r14_speed_report.rst`,
-`runs/r15_grade_1600.rst` and `runs/r16_grade_1600_signoff.rst`.
+`runs/r15_grade_1600.rst` and `runs/r16_grade_1600_signoff.rst`; the late-resolution runs'
+cause and fix in `runs/r18_late_resolution.rst` and `runs/r20_late_resolution_fix.rst`.
 
 ### Where release 1.3 stands
 
-The layout r15f (working build, files of commit `b915f27`) was signed off with `make
-g16_signoff SIGNOFF_ARGS=--record` (run r16): SIGNOFF OPEN, 29 checks passed, coverage open
-as listed. The project's checks passed on it, the OCC bench with its two listed misses.
-Run r17 did the same from a fresh clone of commit `794db23` with an empty build folder in
-88 minutes, with the same verdict, a byte-equal final DEF and equal recorded rows
-(`runs/r16_grade_1600_signoff.rst`). The figures below are those of r16 and r17.
+The layout of run r20 (working build, files of commit `5e8c16a`) was signed off with `make
+g16_signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS, 30 checks passed, nothing of 1.3 in
+`signoff/pending`. The project's checks passed on it, the OCC bench with its two listed
+misses (`runs/r20_late_resolution_fix.rst`, excerpt in `runs/r20_signoff_excerpt.txt`). The
+1.3 of before r20 was signed off OPEN (coverage listed) in r16, from a clean clone in r17
+and within the four-release run r19, each with the same final DEF. The figures below are
+those of r20; the column of r16 shows what r20 changed.
 
-| Target | Limit or goal | Release 1.2 (r13) | Release 1.3 (r16) |
-|---|---|---|---|
-| core_clk period | | 0.7112 ns | 0.625 ns |
-| setup at SS, func and capture | >= 0 | +33.0 ps | +15.0 ps |
-| setup at SS, shift | >= 0 | +393.2 ps | +112.5 ps |
-| hold at FF, every mode | >= 0, goal +2 ps | +0.9 ps | +2.4 ps |
-| configuration input / output paths | 284 / 249 ps inside the block at 0.625 ns | -51.2 / -38.7 ps when timed at 0.625 ns (r14) | +14.8 / +37.8 ps |
-| insertion and skew at SS (core, rx, shift) | <= 380 and 60 ps | 325.7/45.4, 173.6/13.5, 365.4/45.4 ps | 317.0/33.9, 205.1/17.3, 356.0/33.9 ps |
-| SLVT share | <= 32% | 5.8% | 9.4% |
-| static IR drop | <= 3% per rail | 1.28% VDD, 1.33% VSS | 1.94% VDD, 1.51% VSS |
-| power on the workload, TT | goal <= 240 mW | 182.3 mW | 189.4 mW |
-| hold cells in all | goal <= 2,600 | 1,018 | 725 |
-| hold cells on the receive inputs | goal <= 300 | 557 (open) | 0 |
-| cell area | | 14,435.5 um2 | 14,435.2 um2 |
-| bench rate, latency, spread | >= 40 Gb/s, <= 200 cycles, <= 1 | 40, 154 (109.5 ns), 1 | 40, 155 (96.9 ns), 1 |
-| DRC, LVS | clean | clean | clean |
-| mutants | 85%, control 70% | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
-| OCC bench at the grade's period, SS and FF delays | two pulses a request, no short phase | pass (0.7112 ns) | pass but the two listed sweeps (0.625 ns) |
+| Target | Limit or goal | Release 1.2 (r13) | 1.3 before r20 (r16) | Release 1.3 (r20) |
+|---|---|---|---|---|
+| core_clk period | | 0.7112 ns | 0.625 ns | 0.625 ns |
+| setup at SS, func and capture | >= 0 | +33.0 ps | +15.0 ps | +34.6 ps |
+| setup at SS, shift | >= 0 | +393.2 ps | +112.5 ps | +108.8 ps |
+| hold at FF, every mode | >= 0, goal +2 ps | +0.9 ps | +2.4 ps | +4.3 ps |
+| configuration input / output paths | 284 / 249 ps inside the block at 0.625 ns | -51.2 / -38.7 ps when timed at 0.625 ns (r14) | +14.8 / +37.8 ps | +31.8 / +42.9 ps |
+| insertion and skew at SS (core, rx, shift) | <= 380 and 60 ps | 325.7/45.4, 173.6/13.5, 365.4/45.4 ps | 317.0/33.9, 205.1/17.3, 356.0/33.9 ps | 326.8/48.4, 198.7/22.9, 368.0/48.4 ps |
+| SLVT share | <= 32% | 5.8% | 9.4% | 10.5% |
+| static IR drop | <= 3% per rail | 1.28% VDD, 1.33% VSS | 1.94% VDD, 1.51% VSS | 1.62% VDD, 1.41% VSS |
+| power on the workload, TT | goal <= 240 mW | 182.3 mW | 189.4 mW | 189.5 mW |
+| hold cells in all | goal <= 2,600 | 1,018 | 725 | 563 |
+| hold cells on the receive inputs | goal <= 300 | 557 (open) | 0 | 0 |
+| cell area | | 14,435.5 um2 | 14,435.2 um2 | 14,441 um2 |
+| bench rate, latency, spread | >= 40 Gb/s, <= 200 cycles, <= 1 | 40, 154 (109.5 ns), 1 | 40, 155 (96.9 ns), 1 | 40, 157 (98.1 ns), 1 |
+| coverage, lines and branches | >= 90% | 100%, 100% | open (late-resolution runs) | 100%, 100% |
+| DRC, LVS | clean | clean | clean | clean |
+| mutants | 85%, control 70% | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| OCC bench at the grade's period, SS and FF delays | two pulses a request, no short phase | pass (0.7112 ns) | pass but the two listed sweeps (0.625 ns) | pass but the two listed sweeps (0.625 ns) |
 
 What stays listed for 1.3:
 
-* Coverage is not measured: the five late-resolution runs of the bench fail at 0.625 ns.
-  Their synchronizer model takes a bit late that changed up to 0.35 ns before a core edge.
-  Run r18 (`make late_probe_1.3`, `runs/r18_late_resolution.rst`) found why on the RTL
-  bench: at 0.625 ns two words come a cycle apart only if a change made more than
-  1.6 - 2 x 0.625 = 0.35 ns before the edge is taken late, so the bench's window can never
-  give the queue overlap that two runs require; and every window over 0.125 ns, the phase
-  boundary that the five rx_clk cycles from a word's cadence edge to its write pointer set at
-  this clock, gives a spread of 2. Passing the write pointer at the falling edge of rx_clk
-  moves that boundary to 0.575 ns, and all five runs then pass at every window from 0.39 to
-  0.55 ns; neither that change nor a wider window is in release 1.3. The row in
-  `signoff/pending` gives the cause and the attempts; the runs stay in.
+* The late-resolution runs pass at 0.625 ns with a model window (0.45 ns) that the 1.3 bench
+  patch sets for the new period, from the model's own rule and the crossing's phase boundary
+  (run r18: 0.35 ns can give no adjacent words at this clock, and every window over 0.575 ns
+  breaks the spread with the falling-edge pointer). It is a bench setting, not a silicon figure.
+* The clean-checkout `make signoff` of all four releases (r19) ran before r20's change to 1.3;
+  release 1.3 as it stands was signed off on the working build only.
 * The OCC bench's sweep of the core OCC with SS and with FF delays ends at its watchdog:
   16 periods of 0.625 ns make one scan_clk period, so the phase of core_clk at a scan_clk
   fall never moves and some sweep steps can never be placed inside the delayed views'
   change window. `make g16_occ_bench` passes with these two runs as listed misses and
   fails on any other; the OCC faults of 1.3 run the other cases.
-* The 132 falling-edge lane registers are not in the scan chains; the rising-edge port
-  registers behind them are. In a chain they shifted wrongly under the flush bench (r15e).
-* The configuration port's setup (+15.0 ps) rests on a synthesis-only input delay on the
+* The 142 falling-edge registers (132 lane registers and 10 write-pointer registers of the
+  crossing FIFOs) are not in the scan chains; the rising-edge registers behind them are. In a
+  chain the lane registers shifted wrongly under the flush bench (r15e). The comment of
+  `release_1.3/flow/scan_swap.tcl` still names only the lane registers.
+* The configuration port's setup (+34.6 ps) rests on a synthesis-only input delay on the
   configuration inputs. A skid register stage at the port, which would take the decode
   off the input path, moves every command a cycle and fails the locked bench.
-* Hold at FF is +2.4 ps in sign-off against +6.0 ps in the routed ECO round's own timing:
-  3.6 ps apart, more than the 2.5 ps of r12d from which the 6 ps margin was set. The goal
-  of +2 ps is met with 0.4 ps to spare.
+* Hold at FF is +4.3 ps in sign-off against +6.1 ps in the routed ECO round's own timing
+  (r20; r16 was 3.6 ps apart). The goal of +2 ps is met with 2.3 ps to spare.
 * The weaknesses of 1.2 stand, except the receive-input hold cells. The one mutant that
   survives in 1.2 beside those of 1.0 survives in 1.3 too.
 
-![Layout of release 1.3 (r15f): hold cells green, macro clock gates purple, output registers at their pins orange](doc/images/layout_1.3.png)
+![Layout of release 1.3 (r20): hold cells green, macro clock gates purple, output registers at their pins orange](doc/images/layout_1.3.png)
 
-The layout of release 1.3, run r15f (`make g16_picture`): rows, macros and M8/M9 straps as
-in the 1.0 picture, the 725 hold cells in green (class `hold`), the 24 macro clock gates in
-purple (class `clock_gate`) and the 301 registers moved to their output pins in orange
+The layout of release 1.3, run r20 (`make g16_picture`): rows, macros and M8/M9 straps as
+in the 1.0 picture, the 563 hold cells in green (class `hold`), the 24 macro clock gates in
+purple (class `clock_gate`) and the 295 registers moved to their output pins in orange
 (class `port_register`). No hold cell stands at the receive inputs on the west edge.
 
 ## Hand-off views
@@ -430,11 +432,12 @@ it writes the runs' figures to `runs/signoff.csv`. With all four releases it too
 26 minutes in r19 (3 hours 17 minutes for 1.0 to 1.2 in r13). Build results go to `build/`, which may be a link to a cache folder.
 
 CI also runs sign-off's function checks of releases 1.1, 1.2 and 1.3 on their patched
-copies (`make eco_function`, `make r12_function`, `make g16_function`; the last ends
-SIGNOFF PARTIAL with its listed coverage row open). `.ci/run` on a fresh clone of commit
-`ac69b10` with an empty HOME (later commits change documents, comments and the wording of a pending row) passed in
-3,697 s (61.6 minutes) on this machine, beside the clean build and sign-off of 1.3 in
-another clone (run r17); CI stops at 180 minutes. The ECO layout and the layouts of 1.2
+copies (`make eco_function`, `make r12_function`, `make g16_function`, each ending SIGNOFF
+PARTIAL for the checks it leaves out; since r20 the coverage of 1.3 passes in it). `.ci/run`
+on a fresh clone of commit `ac69b10` with an empty HOME passed in 3,697 s (61.6 minutes) on
+this machine, beside the clean build and sign-off of 1.3 in another clone (run r17); later
+commits change 1.3's sources, its bench copy and documents, and CI has not been timed here
+on them; CI stops at 180 minutes. The ECO layout and the layouts of 1.2
 and 1.3 are left out of CI for their time and run in `make signoff`.
 
 For release 1.3, `make signoff` runs its flow, views and checks (`make g16_signoff_inputs`)
