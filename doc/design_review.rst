@@ -111,9 +111,10 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
      - The writer holds its pointer until the reader acknowledges, then clears it and holds it two cycles before its flag falls.
      - ``reset_rx`` at each phase of a transfer, with synchronizers that resolve on time and with ``+sync_late_seed``.
 
-At the 1.6 GHz grade (release 1.3, core_clk at 0.625 ns) the runs with ``+sync_late_seed`` fail
-(``signoff/pending``, run record ``runs/r18_late_resolution.rst``), so their part of the cover
-above is missing there: R4 is not covered at 0.625 ns, since without late resolution the
-crossing never delivers operations one cycle apart and with it those runs fail; R8 and S6 are
-covered at 0.625 ns only by ``reset_rx``, ``reset_core`` and ``reset_both`` with synchronizers that
-resolve on time (sign-off run r16).
+At the 1.6 GHz grade (release 1.3, core_clk at 0.625 ns) the runs with ``+sync_late_seed`` use
+a model window of 0.45 ns, set in the 1.3 bench copy: at 0.625 ns the bench's 0.35 ns can bring
+no two words into adjacent cycles, so R4's queue overlap never happened with it (run record
+``runs/r18_late_resolution.rst``). With that window and the crossing FIFOs' write pointer at the
+falling edge of rx_clk, all five runs pass in sign-off run r20, so R4, R8 and S6 keep the cover
+above at 0.625 ns. Before r20 (runs r16, r17, r19) they failed, and R4 was not covered at that
+clock.
