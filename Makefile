@@ -269,7 +269,7 @@ check_flow: $(RESULTS)/6_final.def
 # check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
 # ECO and of releases 1.2 and 1.3 run in make signoff.
 ci: function eco_function r12_function g16_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
-  equivalence
+  equivalence survivors
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def
@@ -896,3 +896,22 @@ late_probe_1.3: g16_source
 	  --work $(LATE_PROBE_DIR) --name $(LATE_PROBE_NAME) $(if $(LATE_PROBE_PATCH),--patch $(LATE_PROBE_PATCH)) \
 	  --windows $(LATE_PROBE_WINDOWS) --jobs $(LATE_PROBE_JOBS) > $(LATE_PROBE_DIR)/$(LATE_PROBE_NAME).txt; \
 	  status=$$?; cat $(LATE_PROBE_DIR)/$(LATE_PROBE_NAME).txt; exit $$status
+
+# SURVIVING MUTANTS
+# Each mutant that sign-off's mutant runs leave alive is planted by hand (tests/survivors/) and run
+# against the test meant to catch it: a late-resolution bench run or a unit bench of tests/units.
+# The test must pass on the release's sources and fail on the patched copy. 1.0 holds three of the
+# four (the register files' read clock gates came with 1.2); 1.3 holds all four.
+SURVIVOR_JOBS ?= 4
+
+.PHONY: survivors survivors_1.0 survivors_1.3
+survivors: survivors_1.0 survivors_1.3
+
+survivors_1.0:
+	@mkdir -p $(WORK)
+	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.0 --config signoff/$(DESIGN).toml \
+	  --source . --work $(WORK)/survivors_1.0 --jobs $(SURVIVOR_JOBS)
+
+survivors_1.3: g16_source
+	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.3 --config $(G16_CONFIG) \
+	  --source $(G16_SOURCE) --work $(WORK)/survivors_1.3 --jobs $(SURVIVOR_JOBS)
