@@ -900,17 +900,25 @@ late_probe_1.3: g16_source
 # SURVIVING MUTANTS
 # Each mutant that sign-off's mutant runs leave alive is planted by hand (tests/survivors/) and run
 # against the test meant to catch it: a late-resolution bench run or a unit bench of tests/units.
-# The test must pass on the release's sources and fail on the patched copy. 1.0 holds three of the
-# four (the register files' read clock gates came with 1.2); 1.3 holds all four.
+# The test must pass on the release's sources and fail on the patched copy. 1.0 and 1.1 hold three
+# of the four (the register files' read clock gates came with 1.2); 1.2 and 1.3 hold all four.
 SURVIVOR_JOBS ?= 4
 
-.PHONY: survivors survivors_1.0 survivors_1.3
-survivors: survivors_1.0 survivors_1.3
+.PHONY: survivors survivors_1.0 survivors_1.1 survivors_1.2 survivors_1.3
+survivors: survivors_1.0 survivors_1.1 survivors_1.2 survivors_1.3
 
 survivors_1.0:
 	@mkdir -p $(WORK)
 	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.0 --config signoff/$(DESIGN).toml \
 	  --source . --work $(WORK)/survivors_1.0 --jobs $(SURVIVOR_JOBS)
+
+survivors_1.1: eco_source
+	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.1 --config $(ECO_CONFIG) \
+	  --source $(ECO_SOURCE) --work $(WORK)/survivors_1.1 --jobs $(SURVIVOR_JOBS)
+
+survivors_1.2: r12_source
+	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.2 --config $(R12_CONFIG) \
+	  --source $(R12_SOURCE) --work $(WORK)/survivors_1.2 --jobs $(SURVIVOR_JOBS)
 
 survivors_1.3: g16_source
 	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.3 --config $(G16_CONFIG) \
