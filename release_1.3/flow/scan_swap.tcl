@@ -1,11 +1,12 @@
 # SCAN FLOP SWAP OF THE 1.6 GHZ GRADE
 # flow/scan_swap.tcl with one change: falling-edge flops stay plain as well. In 1.3 they are the
-# receive lanes' first registers, which take the lanes at the falling edge of rx_clk. In a chain such a
-# flop shifts at the falling edge: after a rising-edge flop it takes that flop's new value in the same
-# cycle and the chain shifts one bit short, and at a chain's head it takes scan_in at the falling
-# edge, where the scan flush bench drives it (run r15e: 227 of 471 bits wrong on that chain). Plain,
-# they take the lanes in capture mode as in functional mode, and the rising-edge port registers
-# behind them stay in the chains.
+# receive lanes' first registers, which take the lanes at the falling edge of rx_clk, and the
+# crossing FIFOs' write-pointer copies, which hand the pointer to the reader half an rx_clk period
+# after the writer moves it. In a chain such a flop shifts at the falling edge: after a rising-edge
+# flop it takes that flop's new value in the same cycle and the chain shifts one bit short, and at a
+# chain's head it takes scan_in at the falling edge, where the scan flush bench drives it (run r15e:
+# 227 of 471 bits wrong on that chain). Plain, they work in capture mode as in functional mode, and
+# the rising-edge registers around them stay in the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
