@@ -231,7 +231,9 @@ text = ["default: begin"]
 reason = "the reader state takes only its three codes once clocked; the fourth can only be a power-up value, which no input produces"
 
 # MUTANTS
-# Survivors that no run of the sign-off bench can reach, kept as survivors rather than held out:
+# Survivors of the mutant runs, which simulate the flattened design without the late-resolution
+# binds or scan chains; they stay survivors here rather than held out. Each is also planted by
+# hand (tests/survivors/) and caught there by a late-resolution run or a unit bench (make survivors):
 # - path_context result_from_op_q without do_config_q: it shows only when a path configuration,
 #   with no packet since the last context access or reset, waits two cycles in the header queue
 #   and is due while only the result register holds it. That wait needs two words in adjacent
