@@ -258,3 +258,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,441
      - r20_late_resolution_fix.rst
+   * - r22
+     - ddc5057
+     - ``make survivors``: the four mutants that sign-off's mutant runs leave alive, planted by hand in the sources of 1.0 to 1.3 (three in 1.0 and 1.1, four in 1.2 and 1.3); each caught by a late-resolution run or a unit bench, each release run passing (RTL benches, no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r22_survivor_tests.rst

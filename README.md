@@ -81,6 +81,9 @@ Weaknesses that stay listed:
   bank select enable stuck at 1 (its effect is overwritten inside the minimum reset),
   and the test-mode reset bypass forced to its functional side (visible only through
   scan chains, which the RTL lacks). The reasons stand in `signoff/usb4_decode.toml`.
+  Each is planted by hand and caught outside the mutant runs, by a late-resolution run or
+  a unit bench (`make survivors`, in `make ci`; run r22, `runs/r22_survivor_tests.rst`);
+  sign-off's mutant figures still count them as survivors.
 * The late-resolution model of the synchronizers widens the window in which a bit can
   resolve late to 0.35 ns, wider than a real first stage, so that words reach the
   parser in adjacent cycles. With a window of a whole core period the latency spread
@@ -261,7 +264,8 @@ What stays listed for 1.2:
 * A fourth mutant survives: the read clock of a register file inverted at its clock
   gate, which shifts the read by half a cycle and shows only when two reads follow in
   adjacent cycles, which only the late-resolution runs produce. Its reason stands in
-  the 1.2 configuration.
+  the 1.2 configuration; the late-resolution run `workload` catches it when it is planted
+  by hand (`make survivors_1.2`, run r22).
 * Hold at FF is +0.9 ps in sign-off, against +3.4 ps in the routed ECO round's own
   timing on the flow's extraction: 2.5 ps apart where r10 showed 1.6 ps. The 3 ps margin
   was set from r10 and leaves little.
@@ -364,7 +368,8 @@ What stays listed for 1.3:
 * Hold at FF is +4.3 ps in sign-off against +6.1 ps in the routed ECO round's own timing
   (r20; r16 was 3.6 ps apart). The goal of +2 ps is met with 2.3 ps to spare.
 * The weaknesses of 1.2 stand, except the receive-input hold cells. The one mutant that
-  survives in 1.2 beside those of 1.0 survives in 1.3 too.
+  survives in 1.2 beside those of 1.0 survives in 1.3 too; `make survivors_1.3` plants all
+  four in the 1.3 sources and each is caught (run r22).
 
 ![Layout of release 1.3 (r20): hold cells green, macro clock gates purple, output registers at their pins orange](doc/images/layout_1.3.png)
 
