@@ -34,15 +34,17 @@ SIGNOFF_ARGS=--record` from a clean clone of commit `626b89b` with an empty buil
 passing on all three but the listed four-state misses of 1.0 and 1.1
 (`runs/r13_three_releases.rst`).
 
-Release 1.3, the 1.6 GHz grade of 1.2 (core_clk at 0.625 ns), is SIGNOFF PASS on the
-working build (run r20, files of commit `5e8c16a`): every check passes in func, shift and
-capture at 0.625 ns (setup +34.6 ps at SS, hold +4.3 ps at FF), coverage included, and its
-goals are met (power 189.5 mW, 563 hold cells, none on the receive inputs). r20 carries the
-crossing FIFOs' write pointer at the falling edge of rx_clk and the late-resolution model's
-window for 0.625 ns, which run r18 found to be what the bench's late-resolution runs need
-there. One `make signoff` of all four releases from a clean clone (run r19, commit `67a2def`,
-3 hours 26 minutes) gave SIGNOFF PASS for 1.0 and 1.1 and SIGNOFF OPEN with only the listed
-rows for 1.2 and for the 1.3 of before r20; that run has not been repeated with r20's 1.3.
+Release 1.3, the 1.6 GHz grade of 1.2 (core_clk at 0.625 ns), is signed off: one `make
+signoff SIGNOFF_ARGS=--record` of all four releases from a clean clone of commit `ddc5057`
+with an empty build folder (run r21, 3 hours 18 minutes) gave SIGNOFF PASS for 1.0, 1.1 and
+1.3 and SIGNOFF OPEN for 1.2 with only its listed cell-area goal open, the project's checks
+passing on all four but the listed four-state misses of 1.0 and 1.1 and the two listed OCC
+sweeps of 1.3 (`runs/r21_four_releases.rst`). 1.3 passes every check in func, shift and
+capture at 0.625 ns (setup +34.6 ps at SS, hold +4.3 ps at FF), coverage included, and
+meets its goals (power 189.5 mW, 563 hold cells, none on the receive inputs). Its layout is
+that of run r20 (byte-equal final DEF), which carries the crossing FIFOs' write pointer at
+the falling edge of rx_clk and the late-resolution model's window for 0.625 ns that run r18
+found the bench's late-resolution runs need there.
 
 Release 1.0: `make signoff` from a clean clone of commit `8d9b05e`, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture, and every project check in
@@ -317,15 +319,17 @@ cause and fix in `runs/r18_late_resolution.rst` and `runs/r20_late_resolution_fi
 
 ### Where release 1.3 stands
 
-The layout of run r20 (working build, files of commit `5e8c16a`) was signed off with `make
-g16_signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS, 30 checks passed, nothing of 1.3 in
-`signoff/pending`. The project's checks passed on it, the OCC bench with its two listed
-misses (`runs/r20_late_resolution_fix.rst`, excerpt in `runs/r20_signoff_excerpt.txt`). The
-1.3 of before r20 was signed off OPEN (coverage listed) in r16, from a clean clone in r17
-and within the four-release run r19, each with the same final DEF. The figures below are
-those of r20; the column of r16 shows what r20 changed.
+Release 1.3 rests on run r21: `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit `ddc5057`, which gave SIGNOFF PASS for `usb4_decode_1.3` (30 checks passed, nothing of
+1.3 in `signoff/pending`) with the project's checks passing, the OCC bench with its two
+listed misses (`runs/r21_four_releases.rst`, excerpt in `runs/r21_signoff_excerpt.txt`). Its
+final DEF and its recorded figures are those of run r20, where this layout was first built
+and signed off in the working build (`runs/r20_late_resolution_fix.rst`). The 1.3 of before
+r20 was signed off OPEN (coverage listed) in r16, from a clean clone in r17 and within the
+four-release run r19. The figures below are those of r20 and r21; the column of r16 shows
+what r20 changed.
 
-| Target | Limit or goal | Release 1.2 (r13) | 1.3 before r20 (r16) | Release 1.3 (r20) |
+| Target | Limit or goal | Release 1.2 (r13) | 1.3 before r20 (r16) | Release 1.3 (r20, r21) |
 |---|---|---|---|---|
 | core_clk period | | 0.7112 ns | 0.625 ns | 0.625 ns |
 | setup at SS, func and capture | >= 0 | +33.0 ps | +15.0 ps | +34.6 ps |
@@ -351,8 +355,6 @@ What stays listed for 1.3:
   patch sets for the new period, from the model's own rule and the crossing's phase boundary
   (run r18: 0.35 ns can give no adjacent words at this clock, and every window over 0.575 ns
   breaks the spread with the falling-edge pointer). It is a bench setting, not a silicon figure.
-* The clean-checkout `make signoff` of all four releases (r19) ran before r20's change to 1.3;
-  release 1.3 as it stands was signed off on the working build only.
 * The OCC bench's sweep of the core OCC with SS and with FF delays ends at its watchdog:
   16 periods of 0.625 ns make one scan_clk period, so the phase of core_clk at a scan_clk
   fall never moves and some sweep steps can never be placed inside the delayed views'
@@ -360,8 +362,7 @@ What stays listed for 1.3:
   fails on any other; the OCC faults of 1.3 run the other cases.
 * The 142 falling-edge registers (132 lane registers and 10 write-pointer registers of the
   crossing FIFOs) are not in the scan chains; the rising-edge registers behind them are. In a
-  chain the lane registers shifted wrongly under the flush bench (r15e). The comment of
-  `release_1.3/flow/scan_swap.tcl` still names only the lane registers.
+  chain the lane registers shifted wrongly under the flush bench (r15e).
 * The configuration port's setup (+34.6 ps) rests on a synthesis-only input delay on the
   configuration inputs. A skid register stage at the port, which would take the decode
   off the input path, moves every command a cycle and fails the locked bench.
@@ -421,8 +422,10 @@ the RTL and on the final netlist,
 the flow at full size to the final routed layout with its ECO stage, a check that the
 final layout has no negative slack, router violation, unplaced cell, unrouted net or
 missing supply that `signoff/pending` does not list, the floorplan check on the
-placed design, `signoff run --early` on the placed DEF and equivalence of the final
-netlist with the RTL.
+placed design, `signoff run --early` on the placed DEF, equivalence of the final
+netlist with the RTL, and the tests of the surviving mutants on the sources of all four
+releases (`make survivors`: each mutant that sign-off's mutant runs leave alive, planted
+from `tests/survivors/`, must be caught by its late-resolution run or unit bench).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the hand-off
 views and reads them back (`make views`, `make views_check`), runs the project's own
@@ -434,7 +437,7 @@ whole sign-off of 1.0. It then does the same for release 1.1 on the ECO layout
 testbench and the four-state check on the ECO netlist, equivalence with the patched RTL,
 and the whole sign-off of `signoff/usb4_decode_eco.toml`). With `SIGNOFF_ARGS=--record`
 it writes the runs' figures to `runs/signoff.csv`. With all four releases it took 3 hours
-26 minutes in r19 (3 hours 17 minutes for 1.0 to 1.2 in r13). Build results go to `build/`, which may be a link to a cache folder.
+18 minutes in r21 (3 hours 26 minutes in r19). Build results go to `build/`, which may be a link to a cache folder.
 
 CI also runs sign-off's function checks of releases 1.1, 1.2 and 1.3 on their patched
 copies (`make eco_function`, `make r12_function`, `make g16_function`, each ending SIGNOFF
@@ -447,13 +450,13 @@ and 1.3 are left out of CI for their time and run in `make signoff`.
 For release 1.3, `make signoff` runs its flow, views and checks (`make g16_signoff_inputs`)
 after those of 1.2 in the same background make, then, after the sign-offs of 1.0, 1.1 and
 1.2, the speed report of 1.2 at 0.625 ns, the sign-off of 1.3, its speed report and the
-recovery reports. The whole run of four releases from a clean clone (run r19, commit
-`67a2def`, empty build folder, 8 threads a tool) took 3 hours 26 minutes: the flows and
-checks of 1.2 and 1.3 were done 51 minutes in, beside those of 1.0, and the four sign-offs,
-one at a time, took 51, 43, 37 and 41 minutes. Its memory use peaked at 35.2 GB (the 1.0
-sign-off beside the two background flows; the machine reached 36.2 GB with a layout of the
-working build beside it). Release 1.3 changed after r19 (run r20), and the run has not been
-repeated with it; `runs/r19_four_releases.rst` has the times of each part.
+recovery reports. The whole run of four releases from a clean clone (run r21, commit
+`ddc5057`, empty build folder, 8 threads a tool) took 3 hours 18 minutes: the flows and
+checks of 1.2 and 1.3 were done 50 minutes in, beside those of 1.0, and the four sign-offs,
+one at a time, took 45, 41, 41 and 40 minutes. Its memory use peaked at 35.2 GB (in the 1.1
+sign-off; 35.1 GB with the 1.0 sign-off beside the 1.3 flow), with nothing else on the
+machine. `runs/r21_four_releases.rst` has the times of each part; run r19 (commit `67a2def`,
+1.3 of before r20) took 3 hours 26 minutes and also peaked at 35.2 GB.
 
 For release 1.2, `make signoff` runs its flow, views and checks (`make r12_signoff_inputs`:
 the layout, `make r12_views_check`, `make r12_checks`, the OCC testbench, the four-state
