@@ -258,6 +258,16 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,441
      - r20_late_resolution_fix.rst
+   * - r21
+     - ddc5057
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone, empty build, all four releases with 1.3 as released (3 h 18 min): 1.0, 1.1 and 1.3 SIGNOFF PASS, 1.2 OPEN (cell area, listed); final DEFs byte-equal to r13 and r20; recorded rows unchanged
+     - +34.6 (1.3)
+     - 0
+     - +4.3 (1.3)
+     - 0
+     - 0
+     - 14,441 (1.3)
+     - r21_four_releases.rst
    * - r22
      - ddc5057
      - ``make survivors``: the four mutants that sign-off's mutant runs leave alive, planted by hand in the sources of 1.0 to 1.3 (three in 1.0 and 1.1, four in 1.2 and 1.3); each caught by a late-resolution run or a unit bench, each release run passing (RTL benches, no layout)
