@@ -115,6 +115,6 @@ At the 1.6 GHz grade (release 1.3, core_clk at 0.625 ns) the runs with ``+sync_l
 a model window of 0.45 ns, set in the 1.3 bench copy: at 0.625 ns the bench's 0.35 ns can bring
 no two words into adjacent cycles, so R4's queue overlap never happened with it (run record
 ``runs/r18_late_resolution.rst``). With that window and the crossing FIFOs' write pointer at the
-falling edge of rx_clk, all five runs pass in sign-off run r20, so R4, R8 and S6 keep the cover
-above at 0.625 ns. Before r20 (runs r16, r17, r19) they failed, and R4 was not covered at that
+falling edge of rx_clk, all five runs pass in sign-off runs r20 and r21 (the clean-checkout run
+of all four releases), so R4, R8 and S6 keep the cover above at 0.625 ns. Before r20 (runs r16, r17, r19) they failed, and R4 was not covered at that
 clock.
