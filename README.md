@@ -442,9 +442,9 @@ it writes the runs' figures to `runs/signoff.csv`. With all four releases it too
 CI also runs sign-off's function checks of releases 1.1, 1.2 and 1.3 on their patched
 copies (`make eco_function`, `make r12_function`, `make g16_function`, each ending SIGNOFF
 PARTIAL for the checks it leaves out; since r20 the coverage of 1.3 passes in it). `.ci/run`
-on a fresh clone of commit `ec1686d` with an empty HOME passed in 2,309 s (38.5 minutes) on
-this machine with nothing beside it (3,697 s for `ac69b10` beside run r17); CI stops at
-180 minutes. The ECO layout and the layouts of 1.2
+on a fresh clone of commit `4eb25cd` with an empty HOME passed in 2,581 s (43.0 minutes) on
+this machine with nothing beside it, `make survivors` included (2,309 s for `ec1686d`
+before it; 3,697 s for `ac69b10` beside run r17); CI stops at 180 minutes. The ECO layout and the layouts of 1.2
 and 1.3 are left out of CI for their time and run in `make signoff`.
 
 For release 1.3, `make signoff` runs its flow, views and checks (`make g16_signoff_inputs`)
