@@ -49,6 +49,15 @@ of all four runs are in ``runs/r21_signoff_excerpt.txt``.
   ``receive_hold_buffers 557`` (open, listed); 1.3 ``hold_buffers 563`` and
   ``receive_hold_buffers 0`` (both pass).
 
+Release bars of 1.3
+-------------------
+
+After the run, on the same clone and build: ``signoff run signoff/usb4_decode_1.3.toml
+--release --out build/signoff/release_1.3`` (07:51 to 08:34 UTC, 43 minutes, nothing beside it
+but the end of the CI timing run): ``SIGNOFF PASS usb4_decode_1.3: 31 passed``, with ``record
+19 of 19 items passed``, every recorded figure within the bounds of ``runs/signoff.csv``. The
+verdict lines are at the end of ``runs/r21_signoff_excerpt.txt``.
+
 Time
 ----
 
@@ -104,6 +113,6 @@ reached 35.1 GB (04:08) and the 1.3 sign-off 35.0 GB (06:28).
 Not checked
 -----------
 
-* ``signoff run --release`` was not run: 1.2 has an open goal; the release bars of 1.0 and 1.1
-  stand from r07 and r10, and those of 1.3 were not run.
+* ``signoff run --release`` was not run for 1.2, which has an open goal; the release bars of
+  1.0 and 1.1 stand from r07 and r10 and were not run again.
 * ``make survivors`` (run r22) and the rest of ``make ci`` are not part of ``make signoff``.

@@ -322,7 +322,9 @@ cause and fix in `runs/r18_late_resolution.rst` and `runs/r20_late_resolution_fi
 Release 1.3 rests on run r21: `make signoff SIGNOFF_ARGS=--record` in a clean clone of
 commit `ddc5057`, which gave SIGNOFF PASS for `usb4_decode_1.3` (30 checks passed, nothing of
 1.3 in `signoff/pending`) with the project's checks passing, the OCC bench with its two
-listed misses (`runs/r21_four_releases.rst`, excerpt in `runs/r21_signoff_excerpt.txt`). Its
+listed misses (`runs/r21_four_releases.rst`, excerpt in `runs/r21_signoff_excerpt.txt`). The
+release bars on the same clone and build (`signoff run signoff/usb4_decode_1.3.toml
+--release`) gave SIGNOFF PASS, 31 passed, every recorded figure within its bounds. Its
 final DEF and its recorded figures are those of run r20, where this layout was first built
 and signed off in the working build (`runs/r20_late_resolution_fix.rst`). The 1.3 of before
 r20 was signed off OPEN (coverage listed) in r16, from a clean clone in r17 and within the
