@@ -303,7 +303,7 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 eco_source_INPUTS = $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tb/*.f tb/models/*.sv)) design.json $(ECO_PATCHES)
 eco_synth_INPUTS = $(synth_INPUTS) eco/rtl.patch
 eco_layout_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
-  $(FLOW_CONFIG) $(CONSTRAINTS) scripts/eco_cones.py eco/changed_registers.txt flow/functional_eco.tcl \
+  $(FLOW_CONFIG) $(CONSTRAINTS) scripts/eco_cones.py eco/changed_registers.txt flow/functional_eco.tcl flow/eco_routing.tcl \
   flow/route.tcl flow/report_timing.tcl
 eco_final_INPUTS = $(ECO_RESULTS)/5_route.odb $(FLOW_CONFIG)
 
