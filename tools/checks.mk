@@ -35,11 +35,13 @@ endef
 
 # SCAN FLUSH
 # The chains are traced in the netlist $(1) and held to the flow's chain report $(2), if given, and a
-# pattern is then shifted through all of them in the simulator.
+# pattern is then shifted through all of them in the simulator. $(3), if given, is a source copy whose
+# tb/ holds the bench and macro models to use. $(4), if given, is a chain view that the traced chains
+# must equal and that gives the bench its chain parameters.
 define scan_flush
 	@mkdir -p $(CHECK_DIR)/scan_flush
 	@python3 scripts/scan_flush.py --netlist $(1) --work $(abspath $(CHECK_DIR))/scan_flush \
-	  $(if $(2),--chain-report $(2))
+	  $(if $(2),--chain-report $(2)) $(if $(3),--source $(abspath $(3))) $(if $(4),--chain-view $(abspath $(4)))
 	@log=$(CHECK_DIR)/scan_flush/simulation.log; \
 	$(POPPY) sim -f $(CHECK_DIR)/scan_flush/files.f --top scan_flush_tb -nospecify \
 	  +incdir+$(abspath $(CHECK_DIR))/scan_flush --timescale 1ns/1ps --seed 1 \

@@ -144,6 +144,9 @@ OCC_BENCH_DIR = $(WORK)/occ_bench
 OCC_BENCH_RTL := rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_or.sv tb/models/asap7_cells.sv
 OCC_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
+# A later release may run a patched copy of the bench in every view.
+OCC_TB ?= tb/occ_tb.sv
+
 # OCC, functional clock period in ns, its clock and reset ports
 OCC_UNITS := core:0.7112:core_clk:core_rst_n rx:1.6:rx_clk:rx_rst_n
 
@@ -209,15 +212,15 @@ define run_occ_bench
 	      *:zeros) options="-initreg 0" ;; \
 	    esac; \
 	    sdf=; case $$view in \
-	      rtl) files="tb/occ_tb.sv $(OCC_BENCH_RTL)" ;; \
-	      gate) files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	      rtl) files="$(OCC_TB) $(OCC_BENCH_RTL)" ;; \
+	      gate) files="$(OCC_TB) $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
 	        options="$$options -nospecify" ;; \
 	      sdf) sdf=$(OCC_BENCH_DIR)/$${name}_slow.sdf; \
-	        files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	        files="$(OCC_TB) $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
 	        options="$$options -sdf max:occ_tb.dut=$$sdf +notimingchecks"; \
 	        plusargs="$$plusargs $(OCC_SDF_PLUSARGS)" ;; \
 	      sdf_fast) sdf=$(OCC_BENCH_DIR)/$${name}_fast.sdf; \
-	        files="tb/occ_tb.sv $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
+	        files="$(OCC_TB) $(OCC_BENCH_DIR)/$$name.v $(OCC_BENCH_DIR)/$${name}_cells.v"; \
 	        options="$$options -sdf min:occ_tb.dut=$$sdf +notimingchecks"; \
 	        plusargs="$$plusargs $(OCC_SDF_FAST_PLUSARGS)" ;; \
 	    esac; \
