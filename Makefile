@@ -13,7 +13,8 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff early check_floorplan clean FORCE \
-  ci check_flow function picture xcheck xcheck_netlist occ_bench checks clock_cts clock_final vt_share scan_flush exceptions equivalence
+  ci check_flow function picture xcheck xcheck_netlist occ_bench checks clock_cts clock_final vt_share scan_flush exceptions equivalence \
+  flush_netlist chain_view scan_cases
 all: gds
 
 # INPUTS BY STAGE
@@ -142,30 +143,33 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 is built, checked and signed off, then release 1.1 on top of it. Releases 1.2 and 1.3
-# share nothing with them up to their sign-off, so their flows and checks run meanwhile, one after
-# the other in a make of their own, logged in release_1.2.log and release_1.3.log. Their sign-offs
-# come last, one at a time, each followed by its speed report at 0.625 ns, and then the recovery
-# reports of 1.1, 1.2 and 1.3 from their sign-off runs.
+# Release 1.0 is built, checked and signed off, then release 1.1 on top of it. Releases 1.2, 1.3 and
+# 1.4 share nothing with them up to their sign-off, so their flows and checks run meanwhile, one
+# after the other in a make of their own, logged in release_1.2.log to release_1.4.log (1.4 starts
+# from the final layout of 1.3). Their sign-offs come last, one at a time, each followed by its speed
+# report at 0.625 ns, and then the recovery reports of 1.1 to 1.4 from their sign-off runs.
 .PHONY: signoff_1.0
 signoff:
 	@mkdir -p $(WORK)
 	@{ $(MAKE) --no-print-directory r12_signoff_inputs > $(WORK)/release_1.2.log 2>&1; r12=$$?; \
 	  $(MAKE) --no-print-directory g16_signoff_inputs > $(WORK)/release_1.3.log 2>&1; g16=$$?; \
-	  [ $$r12 -eq 0 ] && [ $$g16 -eq 0 ]; } & release=$$!; \
+	  fs14=1; [ $$g16 -eq 0 ] && { $(MAKE) --no-print-directory fs14_signoff_inputs > $(WORK)/release_1.4.log 2>&1; fs14=$$?; }; \
+	  [ $$r12 -eq 0 ] && [ $$g16 -eq 0 ] && [ $$fs14 -eq 0 ]; } & release=$$!; \
 	$(MAKE) --no-print-directory signoff_1.0 eco_signoff; status=$$?; \
 	wait $$release; release_status=$$?; \
-	for release in 1.2 1.3; do \
+	for release in 1.2 1.3 1.4; do \
 	  echo "release $$release flow and checks (log $(WORK)/release_$$release.log):"; \
 	  grep -E '^(views_check|clock_report|vt_share|scan_flush|exceptions|occ_bench|xcheck|equivalence|recovery_report):' \
 	    $(WORK)/release_$$release.log | tail -60; \
 	done; \
-	echo "releases 1.2 and 1.3 flows and checks, exit $$release_status"; \
+	echo "releases 1.2 to 1.4 flows and checks, exit $$release_status"; \
 	[ $$status -eq 0 ] && [ $$release_status -eq 0 ]
 	signoff run $(R12_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory speed_report_1.2
 	signoff run $(G16_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory speed_report_1.3
+	signoff run $(FS14_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory speed_report_1.4
 	$(MAKE) --no-print-directory recovery_reports
 
 signoff_1.0: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench
@@ -222,6 +226,34 @@ vt_share: $(FINAL_LAYOUT)
 scan_flush: $(FINAL_NETLIST)
 	$(call scan_flush,$(FINAL_NETLIST),$(CHAIN_REPORT))
 
+# SCAN CHAIN VIEW
+# The chains as test pattern generation reads them: $(1) the final netlist, $(2) its DEF, if given,
+# which must give the same chains, and $(3) the view to write.
+define scan_chain_view
+	@mkdir -p $(dir $(3))
+	python3 scripts/scan_chain_view.py --netlist $(1) $(if $(2),--def $(2)) --out $(3)
+endef
+
+# A flush or a view of a netlist named on the command line, with nothing built first: for the test
+# cases, and for a release that brings its own bench (FLUSH_SOURCE) and chain view (FLUSH_VIEW).
+flush_netlist:
+	@test -n "$(FLUSH_NETLIST)" || { echo "scan_flush: FAIL: FLUSH_NETLIST is not set"; exit 1; }
+	$(call scan_flush,$(FLUSH_NETLIST),$(FLUSH_REPORT),$(FLUSH_SOURCE),$(FLUSH_VIEW))
+
+chain_view:
+	@test -n "$(VIEW_NETLIST)" -a -n "$(VIEW_OUT)" || { echo "scan_chain_view: FAIL: VIEW_NETLIST or VIEW_OUT is not set"; exit 1; }
+	$(call scan_chain_view,$(VIEW_NETLIST),$(VIEW_DEF),$(VIEW_OUT))
+
+# MIXED-EDGE CHAIN CASES
+# Falling-edge lane registers are spliced into chain 0 of SCAN_CASE_NETLIST, once at its head and
+# once after a rising-edge flop. With the bench of SCAN_CASE_BENCH (a patch of tb/ or a source copy)
+# the flush must pass on the first and fail on the second, and the chain view must refuse the second.
+SCAN_CASE_NETLIST ?= $(G16_RESULTS)/6_final.v
+SCAN_CASE_BENCH ?= release_1.4/bench.patch
+
+scan_cases:
+	tests/cases/scan_falling_after_rising.sh $(SCAN_CASE_NETLIST) $(WORK)/scan_cases $(SCAN_CASE_BENCH)
+
 $(FINAL_LAYOUT) $(FINAL_NETLIST) $(FINAL_SPEF): $(RESULTS)/6_final.def
 
 xcheck:
@@ -264,11 +296,11 @@ check_flow: $(RESULTS)/6_final.def
 	  --drc-report $(REPORTS)/5_route_drc.rpt
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks for all four releases, the 1.0 layout through detailed routing with
+# Sign-off's function checks for all five releases, the 1.0 layout through detailed routing with
 # the four-state check of its netlist, the placed design held to the floorplan, the early constraint
 # check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
-# ECO and of releases 1.2 and 1.3 run in make signoff.
-ci: function eco_function r12_function g16_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
+# ECO and of releases 1.2, 1.3 and 1.4 run in make signoff.
+ci: function eco_function r12_function g16_function fs14_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
   equivalence survivors
 
 # CHECKS
@@ -773,6 +805,8 @@ g16_occ_bench: $(G16_RESULTS)/6_final.def
 	listed="$$(echo $(G16_OCC_LISTED) | tr ' ' '\n' | sort | xargs)"; \
 	echo "occ_bench: $$rows of 46 rows; failed: $${failed:-none}; listed misses: $$listed"; \
 	unlisted=""; for run in $$failed; do case " $$listed " in *" $$run "*) ;; *) unlisted="$$unlisted $$run";; esac; done; \
+	missing=$$(grep -c 'cannot run, missing' $(WORK)/g16_occ_bench.log); \
+	if [ $$missing -ne 0 ]; then echo "occ_bench: FAIL: $$missing runs could not be made"; exit 1; fi; \
 	if [ $$rows -eq 46 ] && [ -z "$$unlisted" ]; then \
 	  echo "occ_bench: pass$${failed:+ with the listed misses}"; else echo "occ_bench: FAIL$${unlisted:+, unlisted:$$unlisted}"; exit 1; fi
 
@@ -843,6 +877,7 @@ recovery_reports:
 	$(call recovery_report,$(ECO_RESULTS),$(BUILD)/signoff/usb4_decode_eco,recovery_1.1,)
 	$(call recovery_report,$(R12_RESULTS),$(BUILD)/signoff/usb4_decode_1.2,recovery_1.2,$(HOLD_LIMITS))
 	$(call recovery_report,$(G16_RESULTS),$(BUILD)/signoff/usb4_decode_1.3,recovery_1.3,$(HOLD_LIMITS_1.3))
+	$(call recovery_report,$(FS14_RESULTS),$(BUILD)/signoff/usb4_decode_1.4,recovery_1.4,$(HOLD_LIMITS_1.4))
 
 # The hold buffers of 1.3 are held to the same limits as those of 1.2.
 .PHONY: hold_buffers_1.3
@@ -869,12 +904,15 @@ define speed_report
 	status=$$?; head -1 $(WORK)/$(3).txt; exit $$status
 endef
 
-.PHONY: speed_report_1.2 speed_report_1.3
+.PHONY: speed_report_1.2 speed_report_1.3 speed_report_1.4
 speed_report_1.2:
 	$(call speed_report,$(R12_RESULTS),$(BUILD)/signoff/usb4_decode_1.2,speed_1.2)
 
 speed_report_1.3:
 	$(call speed_report,$(G16_RESULTS),$(BUILD)/signoff/usb4_decode_1.3,speed_1.3)
+
+speed_report_1.4:
+	$(call speed_report,$(FS14_RESULTS),$(BUILD)/signoff/usb4_decode_1.4,speed_1.4)
 
 # LATE-RESOLUTION PROBE OF 1.3
 # The [[extra_bench]] runs of the 1.3 configuration on the 1.3 sources at the bench's own
@@ -946,3 +984,194 @@ scan_report_1.3: $(G16_RESULTS)/6_final.def
 	@{ echo "# generated by scripts/scan_eco_report.tcl (make scan_report_1.3), slow corner then fast corner"; \
 	  cat $(SCAN_REPORT_DIR)/slow.txt $(SCAN_REPORT_DIR)/fast.txt; } > $(SCAN_REPORT_DIR)/scan_report_1.3.txt
 	@sed -n '/^@@ units/,/^@@ scan_enable/p' $(SCAN_REPORT_DIR)/slow.txt
+
+# RELEASE 1.4: FULL SCAN OF THE 1.6 GHZ GRADE
+# Release 1.3 with its falling-edge flops in the scan chains, made as a scan ECO on the final layout
+# of 1.3: each becomes its scan twin in place and the twins lead the two rx_clk chains. The layout is
+# the flow variant full_scan with the settings and constraints of 1.3. The sources are those of 1.3
+# with the 1.4 bench patch; synthesis is that of 1.3.
+FS14_PATCHES := $(G16_PATCHES) release_1.4/bench.patch
+FS14_SOURCE := $(WORK)/full_scan_source
+FS14_RESULTS := $(WORK)/results/asap7/$(DESIGN)/full_scan
+FS14_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/full_scan
+FS14_LOGS := $(WORK)/logs/asap7/$(DESIGN)/full_scan
+FS14_CONFIG := signoff/$(DESIGN)_1.4.toml
+FS14_FLOW_SETTINGS = FLOW_VARIANT=full_scan DESIGN_CONFIG=$(abspath release_1.3/config.mk)
+FS14_FLOW = $(FLOW) $(FS14_FLOW_SETTINGS)
+
+.PHONY: fs14_source fs14_layout fs14_gds
+
+fs14_source_INPUTS = $(g16_source_INPUTS) release_1.4/bench.patch
+fs14_layout_INPUTS = $(G16_RESULTS)/6_final.odb $(G16_RESULTS)/6_final.sdc $(G16_REPORTS)/scan_chains.txt \
+  $(G16_FLOW_CONFIG) $(CONSTRAINTS) $(G16_CONSTRAINTS) flow/scan_eco.tcl flow/eco_routing.tcl flow/report_timing.tcl
+fs14_final_INPUTS = $(FS14_RESULTS)/5_route.odb $(G16_FLOW_CONFIG)
+
+$(STAMPS)/fs14_layout.sum: $(G16_RESULTS)/6_final.def
+$(STAMPS)/fs14_final.sum: $(FS14_RESULTS)/5_route.odb
+
+# SOURCES OF 1.4
+fs14_source: $(FS14_SOURCE)/design.json
+
+$(FS14_SOURCE)/design.json: $(STAMPS)/fs14_source.sum
+	rm -rf $(FS14_SOURCE); mkdir -p $(FS14_SOURCE)
+	cp -r rtl model tb $(FS14_SOURCE)/
+	for patch in $(FS14_PATCHES); do patch -s -p1 -d $(FS14_SOURCE) < $$patch || exit 1; done
+	patch -s -p1 -o - design.json < eco/design.patch > $@.eco
+	patch -s -p1 -o - $@.eco < release_1.3/design.patch > $@.new && rm $@.eco
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(FS14_SOURCE)/\1/#' $@.new > $@ && rm $@.new
+
+# SCAN ECO
+# Setup is repaired up to 20 ps, more than half of what 1.3 left at sign-off (+34.6 ps), and hold up
+# to the 6 ps margin of 1.3.
+FS14_SETUP_MARGIN := 20
+fs14_layout_SETTINGS = ECO_SETUP_MARGIN=$(FS14_SETUP_MARGIN)
+
+fs14_layout: $(FS14_RESULTS)/6_final.def
+
+$(FS14_RESULTS)/5_route.odb: $(STAMPS)/fs14_layout.sum
+	mkdir -p $(FS14_RESULTS) $(FS14_REPORTS) $(FS14_LOGS)
+	cp $(G16_RESULTS)/6_final.sdc $(FS14_RESULTS)/5_route.sdc
+	$(FS14_FLOW) run RUN_SCRIPT=$(abspath flow/scan_eco.tcl) RUN_LOG_NAME_STEM=5_4_scan_eco \
+	  ECO_START_ODB=$(abspath $(G16_RESULTS))/6_final.odb ECO_START_SDC=$(abspath $(G16_RESULTS))/6_final.sdc \
+	  ECO_START_CHAINS=$(abspath $(G16_REPORTS))/scan_chains.txt ECO_SETUP_MARGIN=$(FS14_SETUP_MARGIN) \
+	  > /dev/null 2>&1 || { tail -30 $(FS14_LOGS)/5_4_scan_eco.log; exit 1; }
+	@grep -E '^(Scan ECO|ECO scan_eco)' $(FS14_LOGS)/5_4_scan_eco.log
+
+$(FS14_RESULTS)/6_final.def: $(STAMPS)/fs14_final.sum
+	$(FS14_FLOW) do-finish
+
+$(FS14_RESULTS)/6_final.gds: $(FS14_RESULTS)/6_final.def
+	$(FS14_FLOW) do-gds
+
+$(FS14_RESULTS)/6_final.odb $(FS14_RESULTS)/6_final.v $(FS14_RESULTS)/6_final.spef: $(FS14_RESULTS)/6_final.def
+
+fs14_gds: $(FS14_RESULTS)/6_final.gds
+
+# VIEWS OF 1.4
+# Written and read back as for 1.3, and committed under views/1.4/ with the scan chain description.
+FS14_VIEWS_DIR := $(FS14_RESULTS)/views
+
+.PHONY: fs14_views fs14_views_check fs14_views_commit fs14_checks fs14_occ_bench fs14_occ_faults fs14_xcheck \
+  fs14_equivalence fs14_function fs14_picture fs14_signoff fs14_signoff_inputs hold_buffers_1.4 signoff_1.4
+
+fs14_views: $(FS14_VIEWS_DIR)/$(DESIGN).gds
+
+$(FS14_VIEWS_DIR)/$(DESIGN).gds: private VIEWS_DIR = $(FS14_VIEWS_DIR)
+$(FS14_VIEWS_DIR)/$(DESIGN).gds: private LOG_DIR = $(FS14_LOGS)
+$(FS14_VIEWS_DIR)/$(DESIGN).gds: private FLOW_OVERRIDES = $(FS14_FLOW_SETTINGS)
+$(FS14_VIEWS_DIR)/$(DESIGN).gds: $(FS14_RESULTS)/6_final.def $(FS14_RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS) \
+  $(G16_CONSTRAINTS) scripts/scan_chain_view.py
+	$(write_views)
+	$(call scan_chain_view,$(FS14_RESULTS)/6_final.v,$(FS14_RESULTS)/6_final.def,$(FS14_VIEWS_DIR)/scan_chains.txt)
+	cp $(FS14_RESULTS)/6_final.gds $@
+
+fs14_views_commit: fs14_views
+	mkdir -p views/1.4
+	cp $(addprefix $(FS14_VIEWS_DIR)/,$(COMMITTED_VIEWS) scan_chains.txt) views/1.4/
+
+fs14_views_check: private CHECK_VIEWS_DIR = $(FS14_VIEWS_DIR)
+fs14_views_check: private RESULTS = $(FS14_RESULTS)
+fs14_views_check: private VIEWS_CHECK_DIR = $(WORK)/fs14_views_check
+fs14_views_check: fs14_views
+	$(check_views)
+
+# CHECKS ON THE 1.4 LAYOUT
+# The checks of 1.3 on the final layout, whose tree is that of 1.3 with the twins on its leaves. The
+# scan flush runs the 1.4 bench copy and holds the traced chains to the committed chain description.
+fs14_checks: private CHECK_DIR = $(WORK)/fs14_checks
+fs14_checks: private CHECK_SDC_DIR = $(abspath release_1.3/constraints)
+fs14_checks: $(FS14_RESULTS)/6_final.def fs14_source
+	$(call clock_report,$(FS14_RESULTS)/6_final.odb,$(FS14_RESULTS)/6_final.spef)
+	$(call vt_share,$(FS14_RESULTS)/6_final.odb)
+	$(call scan_flush,$(FS14_RESULTS)/6_final.v,$(FS14_REPORTS)/scan_chains.txt,$(FS14_SOURCE),views/1.4/scan_chains.txt)
+	$(call exception_paths,$(FS14_RESULTS)/6_final.v,$(FS14_RESULTS)/6_final.spef,$(FS14_REPORTS)/scan_chains.txt,$(WORK)/fs14_exceptions)
+
+# The OCC bench of 1.4 runs the core OCC at 0.625 ns with the bench of the 1.4 sources. Sixteen such
+# periods make one scan_clk period exactly, so the phase of core_clk at a scan_clk fall never moves
+# by itself; the sweep of 1.4 stretches one core_clk low phase before each session, in functional
+# mode, and places every step inside the delayed views' window of 0.1 to 0.9 ns. All 46 runs must
+# give their row and pass, and none is listed. The OCC faults of 1.4 run every case of the bench.
+fs14_occ_bench: $(FS14_RESULTS)/6_final.def fs14_source
+	$(MAKE) --no-print-directory occ_bench OCC_NETLIST=$(FS14_RESULTS)/6_final.v OCC_LAYOUT=$(FS14_RESULTS)/6_final.odb \
+	  OCC_SPEF=$(FS14_RESULTS)/6_final.spef OCC_BENCH_DIR=$(WORK)/fs14_occ_bench OCC_UNITS="$(G16_OCC_UNITS)" \
+	  OCC_TB=$(FS14_SOURCE)/tb/occ_tb.sv
+
+fs14_occ_faults: fs14_source $(OCC_NETLIST) $(OCC_LAYOUT) $(OCC_SPEF)
+	$(MAKE) --no-print-directory occ_bench OCC_UNITS="$(G16_OCC_UNITS)" OCC_TB=$(FS14_SOURCE)/tb/occ_tb.sv
+
+fs14_xcheck: $(FS14_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FS14_RESULTS)/6_final.v XCHECK_DIR=$(WORK)/fs14_xcheck/unknown
+	@for start in $(XCHECK_STARTS); do \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FS14_RESULTS)/6_final.v XCHECK_START=$$start \
+	    XCHECK_DIR=$(WORK)/fs14_xcheck/$$(echo $$start | tr : _) || exit 1; \
+	done
+
+# The netlist of 1.4 is proved against the sources of 1.3, which it implements unchanged.
+fs14_equivalence: private SYNTH_RTL = $(G16_RTL_FILES)
+fs14_equivalence: private SYNTH_REPORTS = $(G16_REPORTS)/synth
+fs14_equivalence: private EQUIV_DIR = $(WORK)/fs14_equivalence
+fs14_equivalence: $(FS14_RESULTS)/6_final.def $(G16_SOURCE)/design.json
+	$(call check_equivalence,$(FS14_RESULTS)/6_final.v)
+
+# The hold cells of 1.4 are held to the limits of 1.2 and 1.3.
+HOLD_LIMITS_1.4 := --hold-max 2600 --receive-hold-max 300 --pending signoff/pending --pending-prefix hold_buffers_1.4
+
+hold_buffers_1.4: $(FS14_RESULTS)/6_final.def
+	$(call recovery_report,$(FS14_RESULTS),,hold_buffers_1.4,$(HOLD_LIMITS_1.4))
+
+# The picture of 1.4 marks the scan twins (class scan_twin, blue) and the buffers and hold cells
+# that the ECO added (class added, green).
+fs14_picture: $(FS14_RESULTS)/6_final.gds $(FS14_RESULTS)/6_final.def
+	awk '$$1 == "swapped" { print "scan_twin", $$2, $$3 } $$1 == "added" { print "added", $$2, $$3 }' \
+	  $(FS14_REPORTS)/scan_eco_cells.txt > $(FS14_REPORTS)/picture_cells.txt
+	PICTURE_GDS=$(FS14_RESULTS)/6_final.gds PICTURE_DEF=$(FS14_RESULTS)/6_final.def PICTURE_PNG=doc/images/layout_1.4.png \
+	  PICTURE_CHANGES=$(FS14_REPORTS)/picture_cells.txt PICTURE_START_DEF=$(G16_RESULTS)/6_final.def \
+	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
+
+# SIGN-OFF OF RELEASE 1.4
+signoff_1.4: fs14_signoff
+
+fs14_function: fs14_source
+	signoff run $(FS14_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fs14_function
+
+# The mixed-edge chain cases run on the 1.4 netlist with the 1.4 bench copy: the flush must pass with
+# the falling-edge flops at a chain's head and fail with one after a rising-edge flop.
+.PHONY: fs14_scan_cases
+fs14_scan_cases: $(FS14_RESULTS)/6_final.def fs14_source
+	$(MAKE) --no-print-directory scan_cases SCAN_CASE_NETLIST=$(FS14_RESULTS)/6_final.v SCAN_CASE_BENCH=$(FS14_SOURCE)
+
+fs14_signoff_inputs: $(FS14_RESULTS)/6_final.gds fs14_source fs14_views fs14_views_check fs14_checks fs14_occ_bench \
+  fs14_xcheck fs14_equivalence hold_buffers_1.4 scan_coverage_1.4 fs14_scan_cases
+
+fs14_signoff: fs14_signoff_inputs
+	signoff run $(FS14_CONFIG) $(SIGNOFF_ARGS)
+
+# SCAN COVERAGE
+# Flops in the chains against every flip-flop and latch of each release's final netlist. Every flop
+# outside the chains must fall in an exclusion class of its release (scripts/scan_exclusions.toml),
+# and every class must match some flop.
+.PHONY: scan_coverage scan_coverage_1.0 scan_coverage_1.1 scan_coverage_1.2 scan_coverage_1.3 scan_coverage_1.4
+scan_coverage: scan_coverage_1.0 scan_coverage_1.1 scan_coverage_1.2 scan_coverage_1.3 scan_coverage_1.4
+
+# $(1) release, $(2) results folder, $(3) reports folder
+define scan_coverage
+	@python3 scripts/scan_coverage.py --release $(1) --netlist $(2)/6_final.v --chain-report $(3)/scan_chains.txt \
+	  --liberty $(SLOW_LIBERTY) --json $(WORK)/scan_coverage_$(1).json > $(WORK)/scan_coverage_$(1).txt; \
+	status=$$?; grep '^scan_coverage:' $(WORK)/scan_coverage_$(1).txt; exit $$status
+endef
+
+scan_coverage_1.0: $(RESULTS)/6_final.def
+	$(call scan_coverage,1.0,$(RESULTS),$(REPORTS))
+
+scan_coverage_1.1: $(ECO_RESULTS)/6_final.def
+	$(call scan_coverage,1.1,$(ECO_RESULTS),$(ECO_REPORTS))
+
+scan_coverage_1.2: $(R12_RESULTS)/6_final.def
+	$(call scan_coverage,1.2,$(R12_RESULTS),$(R12_REPORTS))
+
+scan_coverage_1.3: $(G16_RESULTS)/6_final.def
+	$(call scan_coverage,1.3,$(G16_RESULTS),$(G16_REPORTS))
+
+# FS14_RESULTS names a prerequisite here, so it must be set above this line.
+scan_coverage_1.4: $(FS14_RESULTS)/6_final.def
+	$(call scan_coverage,1.4,$(FS14_RESULTS),$(FS14_REPORTS))

@@ -13,7 +13,8 @@ width = int(os.environ.get("PICTURE_WIDTH", "900"))
 # A list of marked cells, one "CLASS NAME MASTER" a line. An ECO's list marks the cells "added" (green)
 # at their places in the DEF and those "removed" (purple) at their places in the start DEF. A
 # release's list marks "hold" cells (green), macro "clock_gate" cells (purple) and output
-# registers placed at their pins, "port_register" (orange), all in the DEF.
+# registers placed at their pins, "port_register" (orange), all in the DEF. A scan ECO's list also
+# marks the flops swapped to their scan twins, "scan_twin" (blue).
 changes_path = os.environ.get("PICTURE_CHANGES", "")
 start_def_path = os.environ.get("PICTURE_START_DEF", "")
 
@@ -75,6 +76,7 @@ MARK_CLASSES = {
     "clock_gate": (8, 0x8000a0, 0xc040e0, False),
     "hold": (9, 0x008000, 0x20c020, False),
     "port_register": (10, 0xc06000, 0xf09030, False),
+    "scan_twin": (11, 0x0040c0, 0x3080f0, False),
 }
 marked = {}
 if changes_path:

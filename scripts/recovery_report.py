@@ -40,6 +40,7 @@ NAME_RULES = [
     (re.compile(r"^hold\d+$"), "hold", BUFFER),
     (re.compile(r"^(rebuffer|split|wire|load_slew|max_cap|max_length|input|output)\d+$"), "repair", REPEATER),
     (re.compile(r"^port_buffer_\w+$"), "repair", BUFFER),
+    (re.compile(r"^scan_enable_branch_\d+$"), "repair", BUFFER),
     (re.compile(r"^place_ports_inverter_\d+$"), "repair", REPEATER),
     (re.compile(r"^(clkbuf_\w+|clkload\d+)$"), "clock", REPEATER),
     (re.compile(r"^scan_clock_\w+$"), "clock", REPEATER),

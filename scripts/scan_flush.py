@@ -181,7 +181,7 @@ def trace_chains(instances, aliases, ports):
             net = instances[target][1].get("QN")
             if net is None:
                 raise Failure(f"{target} has no QN connection")
-        # Every SDFH stage drives the next one from QN, so the chain inverts once per flop.
+        # Every scan stage drives the next one from QN, so the chain inverts once per flop.
         polarity = (len(order) + inversions) % 2
         chains.append({"index": index, "order": order, "inversions": inversions, "inverts": polarity})
     return chains, len(scan_flops) - len(chained)
@@ -247,13 +247,15 @@ def write_models(instances, kit, work):
         raise Failure(f"no model for the cells {', '.join(missing)}")
 
 
-def write_parameters(chains, work):
-    lengths = ", ".join(str(len(chain["order"])) for chain in chains)
-    inverts = ", ".join(f"1'b{chain['inverts']}" for chain in chains)
+def write_parameters(lengths, inverts, head_falling, work):
+    def bits(values):
+        return ", ".join(f"1'b{value}" for value in values)
+
     with open(os.path.join(work, "scan_chains.svh"), "w") as output:
-        output.write(f"localparam int CHAIN_COUNT = {len(chains)};\n")
-        output.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
-        output.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{inverts}}};\n")
+        output.write(f"localparam int CHAIN_COUNT = {len(lengths)};\n")
+        output.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
+        output.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{bits(inverts)}}};\n")
+        output.write(f"localparam bit CHAIN_HEAD_FALLING [CHAIN_COUNT] = '{{{bits(head_falling)}}};\n")
 
 
 def main():
@@ -261,9 +263,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--chain-report")
+    parser.add_argument("--chain-view", help="scan chain view that the traced chains must equal")
+    parser.add_argument("--source", help="source copy whose tb/ holds the bench and macro models")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
     arguments = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    source = os.path.abspath(arguments.source) if arguments.source else root
     try:
         if not os.path.isfile(arguments.netlist):
             raise Failure(f"no netlist at {arguments.netlist}")
@@ -286,19 +291,40 @@ def main():
             if not os.path.isfile(arguments.chain_report):
                 raise Failure(f"no chain report at {arguments.chain_report}")
             problems += compare_report(arguments.chain_report, chains)
+
+        # CHAIN VIEW
+        # With a view, the bench takes its parameters from the view once the netlist is seen to match it.
+        lengths = [len(chain["order"]) for chain in chains]
+        inverts = [chain["inverts"] for chain in chains]
+        head_falling = [int(bool(chain["order"]) and instances[chain["order"][0]][0].startswith("SDFL")) for chain in chains]
+        if arguments.chain_view and not problems:
+            import scan_chain_view
+            expected = scan_chain_view.read_view(arguments.chain_view)
+            traced, broken = scan_chain_view.describe(instances, aliases, chains)
+            problems += broken + scan_chain_view.differences(expected, traced)
+            lengths = [chain["length"] for chain in expected]
+            inverts = [int(chain["polarity"] == "inverted") for chain in expected]
+            head_falling = [int(chain["flops"][0][0] == "fall") for chain in expected]
+            if not problems:
+                print(f"scan_flush: the netlist matches the chain view {arguments.chain_view}")
         if problems:
             for problem in problems:
                 print(f"scan_flush: FAIL: {problem}")
             return 1
 
+        bench = os.path.join(source, "tb", "scan_flush_tb.sv")
+        models = [os.path.join(source, "tb", "models", f"{macro}.sv") for macro in MACROS]
+        for path in [bench] + models:
+            if not os.path.isfile(path):
+                raise Failure(f"no bench source at {path}")
         write_models(instances, arguments.kit, arguments.work)
-        write_parameters(chains, arguments.work)
+        write_parameters(lengths, inverts, head_falling, arguments.work)
         with open(os.path.join(arguments.work, "files.f"), "w") as files:
             files.write(os.path.join(arguments.work, "cells.v") + "\n")
-            for macro in MACROS:
-                files.write(os.path.join(root, "tb", "models", f"{macro}.sv") + "\n")
+            for model in models:
+                files.write(model + "\n")
             files.write(os.path.abspath(arguments.netlist) + "\n")
-            files.write(os.path.join(root, "tb", "scan_flush_tb.sv") + "\n")
+            files.write(bench + "\n")
     except (Failure, OSError, StopIteration) as error:
         print(f"scan_flush: FAIL: {error or 'the netlist ends early'}")
         return 1
@@ -306,4 +332,7 @@ def main():
 
 
 if __name__ == "__main__":
+    # The chain view imports this module by name: it must get this instance, so that its failures
+    # are caught here.
+    sys.modules.setdefault("scan_flush", sys.modules["__main__"])
     sys.exit(main())
