@@ -147,7 +147,8 @@ SIGNOFF_ARGS ?=
 # 1.4 share nothing with them up to their sign-off, so their flows and checks run meanwhile, one
 # after the other in a make of their own, logged in release_1.2.log to release_1.4.log (1.4 starts
 # from the final layout of 1.3). Their sign-offs come last, one at a time, each followed by its speed
-# report at 0.625 ns, and then the recovery reports of 1.1 to 1.4 from their sign-off runs.
+# report at 0.625 ns, and then the recovery reports of 1.1 to 1.4 from their sign-off runs and the
+# scan coverage of all five.
 .PHONY: signoff_1.0
 signoff:
 	@mkdir -p $(WORK)
@@ -171,6 +172,7 @@ signoff:
 	signoff run $(FS14_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory speed_report_1.4
 	$(MAKE) --no-print-directory recovery_reports
+	$(MAKE) --no-print-directory scan_coverage
 
 signoff_1.0: $(RESULTS)/6_final.gds views views_check checks xcheck xcheck_netlist occ_bench
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

@@ -118,3 +118,9 @@ no two words into adjacent cycles, so R4's queue overlap never happened with it 
 falling edge of rx_clk, all five runs pass in sign-off runs r20 and r21 (the clean-checkout run
 of all four releases), so R4, R8 and S6 keep the cover above at 0.625 ns. Before r20 (runs r16, r17, r19) they failed, and R4 was not covered at that
 clock.
+
+In release 1.4 the OCC bench runs every case at 0.625 ns, the core OCC's sweeps with SS and FF
+delays included, with a bench copy whose sweep sets the core_clk phase before each session
+(run r24d), so R11 and S1 are covered at that clock with no listed miss. In 1.3 those two
+sweeps ended at the bench's watchdog, because sixteen core periods make one scan_clk period and
+the phase at a scan_clk fall never moved (run r23).
