@@ -344,6 +344,102 @@ netlist and shifts a pattern through every chain).
 The chain order is written to ``scan_chains.txt`` by ``flow/scan_stitch.tcl``. No
 synchronizer first stage ends a chain.
 
+``make scan_coverage`` counts every flip-flop and latch of each release's final netlist
+against the flops that a trace from ``scan_in`` to ``scan_out`` passes. Clock gates and
+the SRAM macros are not counted. Every flop outside the chains must fall in an exclusion
+class of its release (``scripts/scan_exclusions.toml``), and every class must match, or
+the check fails. The specification's scan mode leaves out two classes:
+
+* The OCC registers (26). Each OCC's registers are clocked by its inputs, the raw
+  functional clock and ``scan_clk``, not by the tree that it drives. They hold the mode
+  handshake and the capture pulse count, which must keep their state while the chains
+  shift.
+* The reset synchronizer stages (4). In test mode they are bypassed and each domain's
+  reset follows its port (see Resets), so the stages reach no logic in shift or capture.
+  They also set asynchronously, and the kit has no scan flop with an asynchronous set or
+  clear.
+
+Release 1.3 also leaves out its 142 falling-edge registers (see The 1.6 GHz grade).
+Release 1.4 makes them scan flops at the head of the two ``rx_clk`` chains, so only the
+two classes above stay out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Flops
+     - In chains
+     - Coverage
+     - Left out (OCC, reset synchronizer, falling edge)
+   * - 1.0
+     - 22,850
+     - 22,820
+     - 99.87%
+     - 26, 4, none
+   * - 1.1
+     - 22,852
+     - 22,822
+     - 99.87%
+     - 26, 4, none
+   * - 1.2
+     - 22,852
+     - 22,822
+     - 99.87%
+     - 26, 4, none
+   * - 1.3
+     - 22,994
+     - 22,822
+     - 99.25%
+     - 26, 4, 142
+   * - 1.4
+     - 22,994
+     - 22,964
+     - 99.87%
+     - 26, 4, none
+
+Scan chain view
+~~~~~~~~~~~~~~~
+
+Test pattern generation reads the chains from the scan chain view, which
+``scripts/scan_chain_view.py`` writes from the final netlist (``make chain_view``). Given the
+DEF as well, the script traces both and requires the same chains. The view is plain text with
+one record a line and fields separated by single spaces. Lines that start with ``#`` are
+comments, and the first of them names the script, the netlist and the netlist's SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``format scan_chain_view 1``
+     - Format and its version.
+   * - ``design NAME``
+     - Top module.
+   * - ``shift_clock scan_clk``
+     - The port whose edges the flop edges refer to.
+   * - ``chains N``
+     - Number of chains.
+   * - ``chain I scan_in[I] scan_out[I] OCC LENGTH POLARITY``
+     - One for each chain, in index order. OCC is the OCC whose tree clocks the chain
+       (``u_core_occ`` or ``u_rx_occ``). LENGTH is the number of flops, which is the number
+       of shift cycles in a load. POLARITY is ``true`` or ``inverted``, for ``scan_out``
+       against ``scan_in``.
+   * - ``POSITION EDGE INSTANCE``
+     - LENGTH of these follow each chain record, from position 1 at ``scan_in`` to
+       ``scan_out``. EDGE is ``rise`` or ``fall``, the edge of ``scan_clk`` at the port that
+       shifts the flop, with the inverters of its clock path counted. INSTANCE is the
+       instance name without Verilog escapes.
+   * - ``end``
+     - Last record.
+
+The script writes no view, and exits 1, on a chain that forks or stops, a chain that mixes
+the two domains, a falling-edge flop after a rising-edge flop, a scan flop on no chain, or a
+scan cell other than ``SDFH`` and ``SDFL`` in R, L or SL. A falling-edge flop must come
+first in its chain because it shifts at the fall: after a rising-edge flop it would take
+that flop's new value in the same cycle, and the chain would shift one bit short. Given a view,
+``scripts/scan_flush.py`` requires the traced chains to equal it and takes the bench
+parameters from it.
+
 Power
 -----
 
@@ -750,6 +846,61 @@ The clock figures come from ``make g16_checks`` (``scripts/clock_report.tcl``) o
 layout of r20 with the flow's extraction; the FF figures of 1.2 were not measured apart.
 A top that balanced its clocks to 1.2 must take 1.1 ps later core_clk and 25.1 ps later
 rx_clk at SS into account.
+
+
+Release 1.4: full scan of the 1.6 GHz grade
+-------------------------------------------
+
+Release 1.4 is the layout of 1.3 with the 142 falling-edge registers made scan flops in
+place (run r24). Outline, pins, macros, grid, clock trees and every other cell and wire of
+1.3 are unchanged, which sign-off's frozen check holds the final DEF to. What changes for the
+level above, against 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Outline and pins
+     - ``views/1.3/usb4_decode.lef``
+     - the same outline, pins and layers (``views/1.4/usb4_decode.lef``)
+   * - Liberty
+     - ``views/1.3/``
+     - ``views/1.4/usb4_decode_slow.lib``, ``views/1.4/usb4_decode_fast.lib``, written one
+       corner a session and read back within 0.41 ps (SS) and 0.42 ps (FF) of the layout
+   * - Clock insertion and skew, SS / FF
+     - core 326.8/48.4 and 212.2/29.3 ps, rx 198.7/22.9 and 126.5/16.6 ps, shift
+       368.0/48.4 and 242.6/32.3 ps
+     - core 326.8/48.4 and 212.2/29.3 ps, rx 198.9/22.9 and 126.6/16.6 ps, shift
+       368.0/48.4 and 242.7/32.4 ps; the twins sit on the leaves of the flops they replace
+   * - Scan chains
+     - 16 chains of 1,070 to 1,478 flops; 142 falling-edge registers outside
+     - 16 chains; scan_in[0] and scan_in[11] (rx_clk) have 1,141 flops each, the first 71 of
+       them falling-edge twins; the longest chain stays at 1,478
+   * - Scan coverage
+     - 22,822 of 22,994 flops (99.25%)
+     - 22,964 of 22,994 flops (99.87%); only the OCC flops and reset synchronizer stages stay out
+   * - Chain description
+     - none
+     - ``views/1.4/scan_chains.txt`` (see Scan chain view)
+
+Shifting. The rx_clk chains of 1.4 shift at the falling edge of ``scan_clk`` through their
+first 71 flops and at the rising edge through the rest, the usual mixed-edge order. The
+first twin samples ``scan_in`` at the falling edge, half a period after the rising edge
+from which the tester's 1 to 3 ns count, and the last twin hands its bit to the first
+rising-edge flop half a period later. A load still takes as many shift cycles as the chain
+has flops, but on unload the first bit of such a chain appears at ``scan_out`` one cycle
+earlier than in a chain of rising-edge flops. The tester must drive ``scan_in`` away from
+the falling edge, as the interface's 1 to 3 ns after the rising edge do; a tester that
+changed it at the fall would race the twins.
+
+Scan enable. ``scan_en`` changes 0 to 1 ns after the falling edge, which is the edge at
+which the twins shift, so their SE pins need hold delay that the rising-edge flops do not.
+Each leaf's twins hang on a branch buffer of their own, where that delay sits; the trunk to
+the OCCs' synchronizers is that of 1.3. No new timing exception is needed: every new path is
+timed in shift mode at the 10 ns ``scan_clk`` period, and in capture mode ``scan_en`` is held
+low, so a twin takes its data pin through the scan multiplexer as the plain flop did.
 
 Open items
 ----------

@@ -163,7 +163,7 @@ What was not done in these runs
 -------------------------------
 
 * Neither is the clean-checkout ``make signoff`` of all four releases that the release
-  asks for; see the README's release 1.3 section.
+  asks for; see Release 1.3 in the release notes.
 * The final DEFs of 1.0 and 1.2 were rebuilt in the working build after the
   ``flow/clock_balance.tcl`` fix and compared byte for byte with r13's (equal); 1.1 starts
   from 1.0's final database and was not rebuilt.
