@@ -278,3 +278,63 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      -
      -
      - r22_survivor_tests.rst
+   * - r23
+     - a164715
+     - ``make scan_report_1.3``: the 142 falling-edge flops of the 1.3 layout (r20) with their leaves, room, chains, loads and slack; plan and goals of the 1.4 scan ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_scan_report.rst
+   * - r24a
+     - 9c3b8d0 (hook before the held nets)
+     - scan ECO on the 1.3 layout, repair free: every check passes, shift setup at SS +1.6 ps (a hold cell on the scan enable trunk)
+     - +30.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 14,452
+     - r24_scan_eco.rst
+   * - r24b
+     - 9c3b8d0 (hook before the branches)
+     - scan ECO with unchanged released nets held from repair: 42 hold cells on the leaves, 47 added cells against the goal of 40
+     - +30.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     -
+     - r24_scan_eco.rst
+   * - r24c
+     - 9c3b8d0 (branch cells named as their nets)
+     - scan ECO with a scan enable branch for each leaf's twins; sign-off's netlist reader refuses a cell and a net of one name
+     - +30.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     -
+     - r24_scan_eco.rst
+   * - r24d
+     - 9c3b8d0
+     - scan ECO as released in 1.4: 142 twins, 11 cells added, 53 moved, 313 nets routed; all project checks of 1.4 pass
+     - +30.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 14,452
+     - r24_scan_eco.rst
+   * - r25
+     - 9c3b8d0
+     - ``signoff run signoff/usb4_decode_1.4.toml --record`` (working build, layout of r24d, 51 minutes): 1.4 SIGNOFF PASS, 31 checks, every goal met; ``make scan_coverage`` of all five releases (DEFs of 1.0 to 1.3 byte-equal to r21's)
+     - +34.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 14,452
+     - r24_scan_eco.rst
