@@ -344,6 +344,14 @@ netlist and shifts a pattern through every chain).
 The chain order is written to ``scan_chains.txt`` by ``flow/scan_stitch.tcl``. No
 synchronizer first stage ends a chain.
 
+In release 1.4 chains 0 and 11 have 1,141 flops each and both deliver their data inverted:
+71 falling-edge flops (the receive lanes' first registers and the write-pointer copies of one
+direction) lead each of them, ahead of the 1,070 rising-edge flops of 1.3. They shift at the
+falling edge of ``scan_clk``, so ``scan_in`` must be driven away from it, as the tester's 1 to
+3 ns after the rising edge are; the first bit of an unload then appears at ``scan_out`` one
+cycle earlier than in a chain of rising-edge flops. ``views/1.4/scan_chains.txt`` gives each
+flop with its edge (see Scan chain view and Release 1.4).
+
 ``make scan_coverage`` counts every flip-flop and latch of each release's final netlist
 against the flops that a trace from ``scan_in`` to ``scan_out`` passes. Clock gates and
 the SRAM macros are not counted. Every flop outside the chains must fall in an exclusion
