@@ -941,11 +941,11 @@ late_probe_1.3: g16_source
 # Each mutant that sign-off's mutant runs leave alive is planted by hand (tests/survivors/) and run
 # against the test meant to catch it: a late-resolution bench run or a unit bench of tests/units.
 # The test must pass on the release's sources and fail on the patched copy. 1.0 and 1.1 hold three
-# of the four (the register files' read clock gates came with 1.2); 1.2 and 1.3 hold all four.
+# of the four (the register files' read clock gates came with 1.2); 1.2 to 1.4 hold all four.
 SURVIVOR_JOBS ?= 4
 
-.PHONY: survivors survivors_1.0 survivors_1.1 survivors_1.2 survivors_1.3
-survivors: survivors_1.0 survivors_1.1 survivors_1.2 survivors_1.3
+.PHONY: survivors survivors_1.0 survivors_1.1 survivors_1.2 survivors_1.3 survivors_1.4
+survivors: survivors_1.0 survivors_1.1 survivors_1.2 survivors_1.3 survivors_1.4
 
 survivors_1.0:
 	@mkdir -p $(WORK)
@@ -963,6 +963,10 @@ survivors_1.2: r12_source
 survivors_1.3: g16_source
 	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.3 --config $(G16_CONFIG) \
 	  --source $(G16_SOURCE) --work $(WORK)/survivors_1.3 --jobs $(SURVIVOR_JOBS)
+
+survivors_1.4: fs14_source
+	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.4 --config $(FS14_CONFIG) \
+	  --source $(FS14_SOURCE) --work $(WORK)/survivors_1.4 --jobs $(SURVIVOR_JOBS)
 
 # FALLING-EDGE REPORT OF 1.3
 # The plain falling-edge flops of the 1.3 layout with their leaves, room, chains, loads and slack
