@@ -654,8 +654,10 @@ Where release 1.4 stands
 
 Release 1.4 gave SIGNOFF PASS in run r25 (``signoff run signoff/usb4_decode_1.4.toml --record``
 in the working build, files of commit ``9c3b8d0``, on the layout of r24d), 31 checks in func,
-shift and capture at 0.625 ns with every goal met. The clean-checkout run of all five releases
-is r26.
+shift and capture at 0.625 ns with every goal met, and again in run r26, one ``make signoff
+SIGNOFF_ARGS=--record`` of all five releases from a clean clone of commit ``12aad5b`` (4 hours
+40 minutes), with its final DEF byte-equal to r24d's (``runs/r26_five_releases.rst``). The
+release bars (``--release``) were not run for 1.4.
 
 .. list-table::
    :header-rows: 1

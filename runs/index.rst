@@ -338,3 +338,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,452
      - r24_scan_eco.rst
+   * - r26
+     - 12aad5b
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone, empty build, all five releases (4 h 40 min): 1.0, 1.1, 1.3 and 1.4 SIGNOFF PASS, 1.2 OPEN (cell area, listed); final DEFs byte-equal to r13, r20 and r24d; recorded rows unchanged
+     - +34.2 (1.4)
+     - 0
+     - +4.3 (1.4)
+     - 0
+     - 0
+     - 14,452 (1.4)
+     - r26_five_releases.rst

@@ -197,4 +197,5 @@ What was not done
 * The flush and OCC benches have no metastability model and the flush runs without delays,
   so the tester's 2 ns and 3 ns offsets only order events; shift-mode timing gives the margins.
 * No ATPG was run; the chain description was read only by the project's flush bench.
-* The clean-checkout run of all five releases is r26.
+* The release bars (``--release``) were not run for 1.4. The clean-checkout run of all five
+  releases, r26, signed 1.4 off again with a final DEF byte-equal to r24d's.

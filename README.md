@@ -57,11 +57,11 @@ estimates.
 
 ## Status
 
-* Release 1.0 gave SIGNOFF PASS and passed the release bars in r07 (commit `8d9b05e`), and passed again in r10, r13 and r21.
-* Release 1.1 gave SIGNOFF PASS and passed the release bars in r10 (commit `2367d1d`), and passed again in r13 and r21.
-* Release 1.2 is not signed off. It gave SIGNOFF OPEN in r12d (commit `d4e9029`), r13 (commit `626b89b`) and r21 (commit `ddc5057`), with only the listed cell-area goal open.
-* Release 1.3 gave SIGNOFF PASS and passed the release bars in r21 (commit `ddc5057`), on the layout of r20 (commit `5e8c16a`).
-* Release 1.4 gave SIGNOFF PASS in r25 (commit `9c3b8d0`, working build), 31 checks, on the layout of r24d. The clean-checkout run of all five releases is r26 (see below).
+* Release 1.0 gave SIGNOFF PASS and passed the release bars in r07 (commit `8d9b05e`), and passed again in r10, r13, r21 and r26.
+* Release 1.1 gave SIGNOFF PASS and passed the release bars in r10 (commit `2367d1d`), and passed again in r13, r21 and r26.
+* Release 1.2 is not signed off. It gave SIGNOFF OPEN in r12d (commit `d4e9029`), r13 (commit `626b89b`), r21 (commit `ddc5057`) and r26 (commit `12aad5b`), with only the listed cell-area goal open.
+* Release 1.3 gave SIGNOFF PASS and passed the release bars in r21 (commit `ddc5057`), on the layout of r20 (commit `5e8c16a`), and passed again in r26.
+* Release 1.4 gave SIGNOFF PASS in r25 (commit `9c3b8d0`, working build), 31 checks, on the layout of r24d, and again in r26 (commit `12aad5b`), one clean-checkout `make signoff` of all five releases that also gave SIGNOFF PASS for 1.0, 1.1 and 1.3 and SIGNOFF OPEN for 1.2 with only its listed cell-area goal open (`runs/r26_five_releases.rst`).
 
 The changes, runs, figures and weaknesses of each release are given in full in `doc/releases.rst`.
 
@@ -93,6 +93,7 @@ Release 1.4:
 
 * The late-resolution model window of 0.45 ns and the weaknesses of 1.2 stand, as in 1.3.
 * The scan ECO's goals were written after its first run (r24a), so they are not independent of it.
+* The release bars (`signoff run --release`) were not run for 1.4, and no ATPG has read its chain description.
 * The flush and OCC benches run without a metastability model and the flush without delays, so
   the 2 ns and 3 ns tester offsets only order events; shift-mode timing covers the margins.
 
@@ -126,9 +127,9 @@ for their time.
 rebuilds all five releases from a clean checkout to GDS, writes and reads back the hand-off
 views, runs the project's own checks and then the sign-off of each release, one at a time
 because one sign-off run peaks at about 35 GB, and ends with the scan coverage of all five.
-With `SIGNOFF_ARGS=--record` it writes the figures to `runs/signoff.csv`. In run r21, with
-four releases, it took 3 hours 18 minutes and peaked at 35.2 GB. Run r26 is the same make for
-all five releases, on a fresh clone of commit `12aad5b`.
+With `SIGNOFF_ARGS=--record` it writes the figures to `runs/signoff.csv`. For
+all five releases, on a fresh clone of commit `12aad5b` (run r26), it took 4 hours 40 minutes
+and the machine's memory in use peaked at 35.8 GB (sampled from the 78th minute on).
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
