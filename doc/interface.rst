@@ -129,7 +129,8 @@ Block lock
 Each lane searches for the header position, one candidate at a time. Block lock is
 declared after 8 consecutive good headers at one position, and dropped after 4
 consecutive bad headers. A lane that receives correct blocks gains lock within
-1,200 ``rx_clk`` cycles. Blocks received without lock produce error words.
+1,200 ``rx_clk`` cycles. Blocks received without lock produce error words. After an rx
+reset, up to three of the 8 headers may have been taken before ``rx_rst_n`` rose.
 
 Scrambling
 ~~~~~~~~~~
@@ -143,6 +144,8 @@ block payload bits, never over headers or ordered sets.
 An ordered-set block whose byte 0 is 0x2D is a SYNC ordered set. After each SYNC block
 the LFSR of its lane is set to 23'h1DBFBC, so the next data block starts from that
 seed. A lane's data blocks are error words until its first SYNC block after lock.
+A bad header stops the lane's descrambler: its data blocks are error words until its
+next SYNC block.
 Ordered sets of other types (byte 0 other than 0x2D) are passed on unchanged.
 
 Words and bonding
@@ -153,7 +156,8 @@ bit 0 is the first payload bit of that quarter of the block). The two lanes of a
 direction are deskewed against their SYNC ordered sets, which the transmitter sends
 on both lanes at once, and are joined into one 64-bit word per ``rx_clk`` cycle:
 bits [31:0] from lane 0 and [63:32] from lane 1. The lane skew may be up to 8
-``rx_clk`` cycles. The word's link kind is:
+``rx_clk`` cycles (12.8 ns, 264 bit times). SYNC ordered sets on a lane must be at
+least five blocks apart. The word's link kind is:
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +226,7 @@ The parser of each direction is either hunting or framed.
   accepted when the data word exactly ``words(candidate)`` data words later is also a
   good header. That second header starts the first framed packet. If it is not a good
   header, that word is examined as a new candidate. While a candidate is pending,
-  other words are not candidates.
+  other words are not candidates. An error word also drops a pending candidate.
 
 The parser starts hunting after a core reset, after receive data was dropped (see
 Resets) and after a bad header or an error word. Words seen while hunting, including
@@ -355,14 +359,16 @@ are dropped (see Resets).
    * - [67]
      - Framed: the word is a header or payload word of a framed packet
 
+Ordered-set and error words have header, framed and stamp zero, also inside a packet.
 ``out_<dir>_data`` is the received word.
 
 Latency
 ~~~~~~~
 
 Each word leaves ``out_<dir>_*`` exactly 138 core cycles after it reached the parser.
-A word's receive edge is the ``rx_clk`` edge at which the first header bit of its
-block is taken on the later of its two lanes, plus one ``rx_clk`` cycle for each
+A word's receive edge is the rising ``rx_clk`` edge at which the port register takes
+the first header bit of its block (in 1.3 and 1.4 the edge after the falling-edge input
+register) on the later of its two lanes, plus one ``rx_clk`` cycle for each
 earlier word of the block. The gearbox moves single bits by up to two cycles, so the
 receive edge is counted per word, not per bit. Between the receive edge and the
 parser the latency is fixed but for the crossing's synchronizer, which can add one
@@ -390,8 +396,8 @@ all three conditions hold:
   the same packet and (word & PAY_MASK) == (PAY_VALUE & PAY_MASK). An ordered-set
   word, an error word or the end of the packet before word j makes it false.
 
-Each match adds one to the unit's COUNT. The unit fires when COUNT reaches THRESHOLD
-(0 and 1 both mean every match), and COUNT then restarts at zero. A unit that fires
+Each match adds one to the unit's COUNT. A match that brings COUNT to THRESHOLD or
+above fires the unit (0 and 1 both mean every match), and COUNT then restarts at zero. A unit that fires
 pulses ``out_trig_hit[i]`` for one cycle exactly 122 core cycles before its packet's
 header word leaves ``out_<dir>_*``. Units are independent: several can fire on one
 packet, and their bits then pulse in the same cycle. Disabled units neither count
@@ -407,10 +413,12 @@ tick every SB_DIVIDER + 1 core cycles, eight ticks per bit. A character is a sta
 bit (0), eight data bits least significant first and a stop bit (1). The decoder
 takes a low sample while idle as the start of a start bit, checks it four ticks
 later, then samples each bit eight ticks after the previous one. A stop bit of 0 is
-a framing error.
+a framing error. A divider write while a wire is not idle leaves the character in
+progress undefined.
 
 Transactions are framed as DLE STX, data bytes, DLE ETX, with DLE = 0xFE, STX =
-0x02 and ETX = 0x03. Inside a transaction, DLE DLE is one data byte 0xFE. A DLE
+0x02 and ETX = 0x03. Inside a transaction, DLE DLE is one data byte 0xFE. Outside a
+transaction, STX starts one whenever the character before it is DLE. A DLE
 followed by any other byte, or a framing error, ends the transaction with an error
 event.
 
@@ -498,7 +506,8 @@ The controller sends packets of 32-bit beats on ``cfg_valid``, ``cfg_data`` and
      - 1
      - 6 (same order as the context write)
 
-``cfg_last`` must be high on the last beat of each command. A packet with another
+Other bits of the command beat are ignored. ``cfg_last`` must be high on the last
+beat of each command. A packet with another
 command value, or whose ``cfg_last`` comes at another beat, has no effect and no
 response. The port then takes beats until ``cfg_last`` and starts again with a
 command. A register read of an address that holds no register returns zero. A
@@ -506,7 +515,8 @@ register write to such an address has no effect.
 
 Responses leave on ``cfg_resp_valid`` and ``cfg_resp_data`` in command order, the
 beats of one response in consecutive cycles. A register read answers within 16 core
-cycles of its command beat. A context read answers within 64 core cycles.
+cycles of its command beat. A context read's last response beat leaves within 64 core
+cycles of its command beat.
 
 ``cfg_ready`` is low while ``core_rst_n`` is low (it falls with the reset, without
 waiting for a clock edge), during the context clear after a reset, and while the port
@@ -529,7 +539,7 @@ Registers
    * - 0x0001
      - STATUS
      - R
-     - [3:0] block lock of dn lane 0, dn lane 1, up lane 0, up lane 1; [5:4] deskewed dn, up; [7:6] framed dn, up; [9:8] header error dn, up (new in release 1.1, see Header-error flags)
+     - [3:0] block lock of dn lane 0, dn lane 1, up lane 0, up lane 1; [5:4] deskewed dn, up; [7:6] framed dn, up; [9:8] header error dn, up (new in release 1.1, see Header-error flags).
    * - 0x0002
      - TIME_LO
      - R/W
@@ -587,8 +597,9 @@ Registers
      - R
      - [15:0] matches since the unit last fired or CTRL was written
 
-Registers of units at and above ``TRIGGER_COUNT`` hold nothing. All registers are zero
-after a core reset except ID and SB_DIVIDER.
+Registers of units at and above ``TRIGGER_COUNT`` hold nothing. Bits that the table does
+not list read as zero, and writes to them are ignored. All registers are zero after a
+core reset except ID and SB_DIVIDER.
 
 Header-error flags
 ~~~~~~~~~~~~~~~~~~
@@ -618,11 +629,11 @@ Time base
 ~~~~~~~~~
 
 The time base counts core cycles in 48 bits, from zero after a core reset. Writing
-TIME_HI with value V makes the time base read V in the core cycle 2 cycles after the
-write's data beat is taken, counting on from there. Stamps follow it exactly: a word
+TIME_HI with value V makes the time base read V from the first rising edge after the
+edge that takes the write's data beat, counting on from there. Stamps follow it exactly: a word
 that reaches the parser in a cycle in which the time base reads T is stamped T,
 whether it leaves before or after the load. Loads must be at least 256 core cycles
-apart. A load closer than that to the previous one is ignored.
+apart. A load closer than that to the previous load that was taken is ignored.
 
 Ordering where requests meet
 ----------------------------
@@ -637,9 +648,9 @@ Ordering where requests meet
    * - Path-configuration packet and later packets on its target path
      - Later packets (received after the configuration packet) see the new state and its stamp, however close they follow.
    * - Configuration-port context access and packets on the same entry
-     - The access is ordered against packets at one point, between two packets. A read returns the state and statistics as of that point. A write replaces them, and packets ordered after it see the written value. Which two packets it falls between is free, but the access takes effect within 64 core cycles of its command, also at full line rate.
+     - The access is ordered against packets at one point, between two packets. A read returns the state and statistics as of that point. A write replaces them, and packets ordered after it see the written value. Which two packets it falls between is free, but the access takes effect within 64 core cycles of its last beat, also at full line rate.
    * - Configuration write of a trigger register and a packet on that unit
-     - Free: the packet is matched with the old or the new value of each register. A CTRL write drops the unit's packets in flight instead (see Trigger units).
+     - Free for a packet whose header word reached the parser in the 20 core cycles before the data beat is taken: it is matched with the old or the new value of each register. Earlier packets see the old values and later ones the new. A CTRL write drops the unit's packets in flight instead (see Trigger units).
    * - Two trigger units on one packet
      - Both fire, in the same cycle.
    * - Context accesses while the port is busy
