@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Tests of the mutants that survive sign-off's mutant runs, by the simulator (Poppy).
+"""Tests of planted faults, by the simulator (Poppy).
 
-Each case of tests/survivors/cases.toml plants one surviving mutant in a copy of a release's
-sources as a patch and runs the test that is meant to catch it: one run of the configuration's
-late-resolution bench ([[extra_bench]]) or a unit bench of tests/units. A case passes when the test
-passes on the release's own sources and fails on the patched copy.
+Each case of a case list (tests/survivors/cases.toml: mutants that survive sign-off's mutant runs;
+tests/repairs/cases.toml: defects of a release before their repair) plants one fault in a copy of a
+release's sources as a patch and runs the test that is meant to catch it: one run of the main bench
+(design.json) or of the configuration's late-resolution bench ([[extra_bench]]), or a unit bench of
+tests/units. A case passes when the test passes on the release's own sources and fails on the
+patched copy.
 
 A case fails when the test fails on the release's sources, passes on the patched copy, or cannot be
 decided: a missing file, a patch that does not apply, a simulator error or time-out, or a log with
@@ -84,12 +86,12 @@ def main():
         return copy
 
     def command_for(case, copy):
-        if case["kind"] == "late":
-            benches = config.get("extra_bench", [])
+        if case["kind"] in ("late", "bench"):
+            benches = config.get("extra_bench", []) if case["kind"] == "late" else [design["bench"]]
             matches = [(bench, plusargs) for bench in benches for plusargs in bench["plusargs"]
-                       if plusargs.startswith(case["run"])]
+                       if plusargs.split()[0] == case["run"].split()[0] and plusargs.startswith(case["run"])]
             if len(matches) != 1:
-                fail(f"{case['name']}: {len(matches)} late-resolution runs start with '{case['run']}'")
+                fail(f"{case['name']}: {len(matches)} {case['kind']} runs start with '{case['run']}'")
             bench, plusargs = matches[0]
             models = sorted(os.path.join(copy, "tb", "models", name)
                             for name in os.listdir(os.path.join(copy, "tb", "models")) if name.endswith(".sv"))
@@ -152,12 +154,12 @@ def main():
             continue
         good = verdict_of["release"] == "PASS" and verdict_of["mutant"] == "FAIL"
         status |= not good
-        test = label.split()[0] if case["kind"] == "late" else label
+        test = label.split()[0] if case["kind"] in ("late", "bench") else label
         print(f"{case['name']:<34} {case['kind'] + ' ' + test:<22} {verdict_of['release']:<8} "
               f"{verdict_of['mutant']:<8} {'caught' if good else 'MISS':<7} {row[-1]}")
     if status:
-        fail("a mutant was not caught or a run was not decided")
-    print(f"survivor_tests: release {args.release}: {len(cases)} of {len(cases)} mutants caught")
+        fail("a planted fault was not caught or a run was not decided")
+    print(f"survivor_tests: release {args.release}: {len(cases)} of {len(cases)} planted faults caught")
 
 
 if __name__ == "__main__":
