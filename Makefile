@@ -14,7 +14,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff early check_floorplan clean FORCE \
   ci check_flow function picture xcheck xcheck_netlist occ_bench checks clock_cts clock_final vt_share scan_flush exceptions equivalence \
-  flush_netlist chain_view scan_cases
+  flush_netlist chain_view scan_cases flow_cases
 all: gds
 
 # INPUTS BY STAGE
@@ -291,11 +291,23 @@ occ_bench: $(OCC_NETLIST) $(OCC_LAYOUT) $(OCC_SPEF)
 equivalence: $(RESULTS)/6_final.def
 	$(call check_equivalence,$(FINAL_NETLIST))
 
-# The final layout holds no negative slack, router violation, unplaced cell, unrouted net or missing
-# supply that signoff/pending does not list.
+# The final layout holds no negative setup or hold slack in any mode, router violation, unplaced cell,
+# unrouted net or missing supply that signoff/pending does not list. The finish report times the
+# functional mode alone, so the slack of every mode is read from the reports of the ECO stage, which
+# writes the layout that the final stage takes.
+FLOW_FINISH_REPORT ?= $(REPORTS)/6_finish.rpt
+FLOW_MODE_REPORTS ?= func=$(REPORTS)/eco_timing.rpt shift=$(REPORTS)/eco_shift_timing.rpt \
+  capture=$(REPORTS)/eco_capture_timing.rpt
+FLOW_PENDING ?= signoff/pending
+
 check_flow: $(RESULTS)/6_final.def
-	python3 scripts/check_flow.py --def $< --finish-report $(REPORTS)/6_finish.rpt \
-	  --drc-report $(REPORTS)/5_route_drc.rpt
+	python3 scripts/check_flow.py --def $< --finish-report $(FLOW_FINISH_REPORT) \
+	  --drc-report $(REPORTS)/5_route_drc.rpt $(addprefix --mode-report ,$(FLOW_MODE_REPORTS)) --pending $(FLOW_PENDING)
+
+# Each case of tests/cases replaces one report of the final layout, and the check must fail on it with
+# its own line, or pass where the pending list names the slack.
+flow_cases: $(RESULTS)/6_final.def
+	tests/cases/check_flow_cases.sh $(WORK)/flow_cases "$(FLOW_MODE_REPORTS)"
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks for all five releases, the 1.0 layout through detailed routing with
@@ -303,7 +315,7 @@ check_flow: $(RESULTS)/6_final.def
 # check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
 # ECO and of releases 1.2, 1.3 and 1.4 run in make signoff.
 ci: function eco_function r12_function g16_function fs14_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
-  equivalence survivors
+  equivalence survivors flow_cases
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def
