@@ -244,6 +244,10 @@ Resets
 Both resets are active low, assert asynchronously and release through a two-register
 synchronizer in their own domain. Each must stay low for at least 8 cycles of its own
 clock with that clock running. They can be asserted alone or together, in any order.
+From release 1.4 the domain's logic takes its reset from one more register after the
+synchronizer, so the reset reaches it at a clock edge in both directions, one cycle after
+the synchronizer's output. Only ``cfg_ready`` and the OCC select registers act on the
+port itself without a clock edge.
 
 .. list-table::
    :header-rows: 1

@@ -223,8 +223,10 @@ The parser of each direction is either hunting or framed.
 * Framed, inside a packet: data words are the packet's words. An error word cuts the
   packet short and sends the parser to hunting.
 * Hunting: each non-zero data word with a good header is a candidate. Framing is
-  accepted when the data word exactly ``words(candidate)`` data words later is also a
-  good header. That second header starts the first framed packet. If it is not a good
+  accepted when the first non-zero data word after the candidate's words is a good
+  header; all-zero data words before it are idle (new in release 1.4; in releases 1.0
+  to 1.3 the data word exactly ``words(candidate)`` data words later must be a good
+  header). That second header starts the first framed packet. If it is not a good
   header, that word is examined as a new candidate. While a candidate is pending,
   other words are not candidates. An error word also drops a pending candidate.
 
@@ -539,7 +541,7 @@ Registers
    * - 0x0001
      - STATUS
      - R
-     - [3:0] block lock of dn lane 0, dn lane 1, up lane 0, up lane 1; [5:4] deskewed dn, up; [7:6] framed dn, up; [9:8] header error dn, up (new in release 1.1, see Header-error flags).
+     - [3:0] block lock of dn lane 0, dn lane 1, up lane 0, up lane 1; [5:4] deskewed dn, up; [7:6] framed dn, up; [9:8] header error dn, up (new in release 1.1, see Header-error flags). Lock, deskew and framed follow their cause within 64 core cycles (new in release 1.4; in releases 1.0 to 1.3 lock and deskew keep their last values while the receive side is in reset).
    * - 0x0002
      - TIME_LO
      - R/W
@@ -725,10 +727,12 @@ After power-up with ``scan_clk`` stopped low and ``test_mode`` low, each OCC pas
 its functional clock once its domain's reset has been asserted. A ``scan_clk`` stopped
 high is not allowed: the scan-side clock gate then keeps its power-up enable.
 
-The 1.6 GHz grade (release 1.3)
--------------------------------
+The 1.6 GHz grade (releases 1.3 and 1.4)
+----------------------------------------
 
 Release 1.3 is the function of release 1.1 with ``core_clk`` at 1.6 GHz (0.625 ns).
+Release 1.4 is release 1.3 with every register but the clock controllers' and the reset
+synchronizers' in the scan chains, and with the rules marked new in release 1.4.
 ``rx_clk`` (625 MHz) and ``scan_clk`` (100 MHz), the ports, pins and edges, and every
 behaviour above counted in core cycles stay as they are. What changes with the clock:
 
@@ -737,7 +741,7 @@ behaviour above counted in core cycles stay as they are. What changes with the c
 
    * - Item
      - 1.406 GHz (1.0 to 1.2)
-     - 1.6 GHz (1.3)
+     - 1.6 GHz (1.3, 1.4)
    * - ``core_clk``
      - 0.7112 ns
      - 0.625 ns

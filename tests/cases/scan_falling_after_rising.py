@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--order", required=True, choices=["head", "after-rising"])
-    parser.add_argument("--chain", type=int, default=0)
+    parser.add_argument("--chain", type=int, default=-1, help="chain index; by default the first rx_clk chain")
     parser.add_argument("--count", type=int, default=5)
     arguments = parser.parse_args()
     try:
@@ -37,6 +37,15 @@ def main():
         chains, _ = trace_chains(instances, aliases, ports)
         nets = Nets(aliases)
         clocks = Clocks(instances, nets)
+        # The first chain whose flops share the clock of the falling-edge lane registers, unless given.
+        if arguments.chain < 0:
+            lanes = [name for name, (cell, pins) in instances.items()
+                     if LANE_FLOP.match(plain(name)) and FALLING_CELL.match(cell) and "CLK" in pins]
+            if not lanes:
+                raise Failure("no falling-edge lane register in the netlist")
+            lane_domain = clocks.source(lanes[0])[0]
+            arguments.chain = next(index for index, chain in enumerate(chains)
+                                   if clocks.source(chain["order"][-1])[0] == lane_domain)
         target = chains[arguments.chain]["order"]
         domain = clocks.source(target[0])[0]
 
