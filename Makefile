@@ -315,7 +315,7 @@ flow_cases: $(RESULTS)/6_final.def
 # check on the placed DEF and equivalence of the last netlist with the RTL. The layouts of the 1.1
 # ECO and of releases 1.2, 1.3 and 1.4 run in make signoff.
 ci: function eco_function r12_function g16_function fs14_function occ_bench xcheck final xcheck_netlist check_flow check_floorplan early \
-  equivalence survivors flow_cases
+  equivalence survivors repairs_1.4 flow_cases
 
 # CHECKS
 check_floorplan: $(RESULTS)/3_place.def
@@ -980,6 +980,14 @@ survivors_1.4: fs14_source
 	python3 tools/survivor_tests.py --cases tests/survivors/cases.toml --release 1.4 --config $(FS14_CONFIG) \
 	  --source $(FS14_SOURCE) --work $(WORK)/survivors_1.4 --jobs $(SURVIVOR_JOBS)
 
+# REPAIRS OF 1.4
+# Each defect that release 1.4 repairs is planted back into a copy of the 1.4 sources
+# (tests/repairs/), and its test must pass on the sources and fail on the copy.
+.PHONY: repairs_1.4
+repairs_1.4: fs14_source
+	python3 tools/survivor_tests.py --cases tests/repairs/cases.toml --release 1.4 --config $(FS14_CONFIG) \
+	  --source $(FS14_SOURCE) --work $(WORK)/repairs_1.4 --jobs $(SURVIVOR_JOBS)
+
 # FALLING-EDGE REPORT OF 1.3
 # The plain falling-edge flops of the 1.3 layout with their leaves, room, chains, loads and slack
 # (scripts/scan_eco_report.tcl), with the parasitics of the 1.3 sign-off, one session a corner.
@@ -1004,27 +1012,48 @@ scan_report_1.3: $(G16_RESULTS)/6_final.def
 	@sed -n '/^@@ units/,/^@@ scan_enable/p' $(SCAN_REPORT_DIR)/slow.txt
 
 # RELEASE 1.4: FULL SCAN OF THE 1.6 GHZ GRADE
-# Release 1.3 with its falling-edge flops in the scan chains, made as a scan ECO on the final layout
-# of 1.3: each becomes its scan twin in place and the twins lead the two rx_clk chains. The layout is
-# the flow variant full_scan with the settings and constraints of 1.3. The sources are those of 1.3
-# with the 1.4 bench patch; synthesis is that of 1.3.
-FS14_PATCHES := $(G16_PATCHES) release_1.4/bench.patch
+# The sources of 1.3 with the 1.4 RTL, model and bench patches. The layout is the flow of 1.3 from
+# synthesis on (flow variant base_1_4, settings, hooks and constraints of 1.3), and then a scan ECO
+# on its final layout (flow variant full_scan): each plain falling-edge flop becomes its scan twin
+# in place and the twins lead the two rx_clk chains.
+FS14_PATCHES := $(G16_PATCHES) release_1.4/rtl.patch release_1.4/model.patch release_1.4/bench.patch
 FS14_SOURCE := $(WORK)/full_scan_source
 FS14_RESULTS := $(WORK)/results/asap7/$(DESIGN)/full_scan
 FS14_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/full_scan
 FS14_LOGS := $(WORK)/logs/asap7/$(DESIGN)/full_scan
 FS14_CONFIG := signoff/$(DESIGN)_1.4.toml
+FS14_RTL_FILES = $(addprefix $(FS14_SOURCE)/,$(RTL_FILES))
 FS14_FLOW_SETTINGS = FLOW_VARIANT=full_scan DESIGN_CONFIG=$(abspath release_1.3/config.mk)
 FS14_FLOW = $(FLOW) $(FS14_FLOW_SETTINGS)
+B14_RESULTS := $(WORK)/results/asap7/$(DESIGN)/base_1_4
+B14_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/base_1_4
+B14_LOGS := $(WORK)/logs/asap7/$(DESIGN)/base_1_4
+B14_FLOW_SETTINGS = FLOW_VARIANT=base_1_4 DESIGN_CONFIG=$(abspath release_1.3/config.mk)
+B14_FLOW = $(FLOW) $(B14_FLOW_SETTINGS)
 
-.PHONY: fs14_source fs14_layout fs14_gds
+.PHONY: fs14_source fs14_layout fs14_gds b14_synth b14_layout
 
-fs14_source_INPUTS = $(g16_source_INPUTS) release_1.4/bench.patch
-fs14_layout_INPUTS = $(G16_RESULTS)/6_final.odb $(G16_RESULTS)/6_final.sdc $(G16_REPORTS)/scan_chains.txt \
+fs14_source_INPUTS = $(g16_source_INPUTS) release_1.4/rtl.patch release_1.4/model.patch release_1.4/bench.patch \
+  release_1.4/design.patch
+b14_synth_INPUTS = $(FS14_RTL_FILES) $(CONSTRAINTS) $(G16_CONSTRAINTS) tools/synth.tcl
+b14_floorplan_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_floorplan_INPUTS))
+b14_place_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_place_INPUTS))
+b14_cts_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_cts_INPUTS))
+b14_route_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_route_INPUTS))
+b14_eco_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_eco_INPUTS))
+b14_final_INPUTS = $(B14_RESULTS)/5_route.odb $(G16_FLOW_CONFIG)
+fs14_layout_INPUTS = $(B14_RESULTS)/6_final.odb $(B14_RESULTS)/6_final.sdc $(B14_REPORTS)/scan_chains.txt \
   $(G16_FLOW_CONFIG) $(CONSTRAINTS) $(G16_CONSTRAINTS) flow/scan_eco.tcl flow/eco_routing.tcl flow/report_timing.tcl
 fs14_final_INPUTS = $(FS14_RESULTS)/5_route.odb $(G16_FLOW_CONFIG)
 
-$(STAMPS)/fs14_layout.sum: $(G16_RESULTS)/6_final.def
+$(STAMPS)/b14_synth.sum: $(FS14_SOURCE)/design.json
+$(STAMPS)/b14_floorplan.sum: $(B14_RESULTS)/1_synth.odb
+$(STAMPS)/b14_place.sum: $(B14_RESULTS)/2_floorplan.odb
+$(STAMPS)/b14_cts.sum: $(B14_RESULTS)/3_place.odb
+$(STAMPS)/b14_route.sum: $(B14_RESULTS)/4_cts.odb
+$(STAMPS)/b14_eco.sum: $(B14_RESULTS)/5_3_fillcell.odb
+$(STAMPS)/b14_final.sum: $(B14_RESULTS)/5_route.odb
+$(STAMPS)/fs14_layout.sum: $(B14_RESULTS)/6_final.def
 $(STAMPS)/fs14_final.sum: $(FS14_RESULTS)/5_route.odb
 
 # SOURCES OF 1.4
@@ -1035,8 +1064,50 @@ $(FS14_SOURCE)/design.json: $(STAMPS)/fs14_source.sum
 	cp -r rtl model tb $(FS14_SOURCE)/
 	for patch in $(FS14_PATCHES); do patch -s -p1 -d $(FS14_SOURCE) < $$patch || exit 1; done
 	patch -s -p1 -o - design.json < eco/design.patch > $@.eco
-	patch -s -p1 -o - $@.eco < release_1.3/design.patch > $@.new && rm $@.eco
+	patch -s -p1 -o - $@.eco < release_1.3/design.patch > $@.g16 && rm $@.eco
+	patch -s -p1 -o - $@.g16 < release_1.4/design.patch > $@.new && rm $@.g16
 	sed -e 's#"\(rtl\|model\|tb\)/#"$(FS14_SOURCE)/\1/#' $@.new > $@ && rm $@.new
+
+# SYNTHESIS AND LAYOUT OF THE 1.4 LOGIC
+# As for 1.3 (g16_synth to g16_layout), on the 1.4 sources.
+b14_synth: $(B14_RESULTS)/1_2_yosys.v
+
+$(B14_RESULTS)/1_2_yosys.v: private SYNTH_RTL = $(FS14_RTL_FILES)
+$(B14_RESULTS)/1_2_yosys.v: private SYNTH_NETLIST = $(B14_RESULTS)/1_2_yosys.v
+$(B14_RESULTS)/1_2_yosys.v: private SYNTH_REPORTS = $(B14_REPORTS)/synth
+$(B14_RESULTS)/1_2_yosys.v: private SYNTH_SDC = release_1.3/constraints/synthesis.sdc
+$(B14_RESULTS)/1_2_yosys.v: private SYNTH_SDC_DIR = /opt/signoff $(abspath constraints)
+$(B14_RESULTS)/1_2_yosys.v: private LOG_DIR = $(B14_LOGS)
+$(B14_RESULTS)/1_2_yosys.v: $(STAMPS)/b14_synth.sum
+	$(run_synthesis)
+	echo "source $(abspath release_1.3/constraints/func.sdc)" > $(B14_RESULTS)/1_2_yosys.sdc
+	@cat $(B14_REPORTS)/synth/synth_units.txt
+
+$(B14_RESULTS)/1_synth.odb: $(B14_RESULTS)/1_2_yosys.v
+	$(B14_FLOW) do-1_synth
+
+$(B14_RESULTS)/2_floorplan.odb: $(STAMPS)/b14_floorplan.sum
+	$(B14_FLOW) do-floorplan
+
+$(B14_RESULTS)/3_place.odb: $(STAMPS)/b14_place.sum
+	$(B14_FLOW) do-place
+
+$(B14_RESULTS)/4_cts.odb: $(STAMPS)/b14_cts.sum
+	$(B14_FLOW) do-cts
+
+$(B14_RESULTS)/5_3_fillcell.odb: $(STAMPS)/b14_route.sum
+	$(B14_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(B14_RESULTS)/5_route.odb: $(STAMPS)/b14_eco.sum
+	$(B14_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+$(B14_RESULTS)/6_final.def: $(STAMPS)/b14_final.sum
+	$(B14_FLOW) do-finish
+
+$(B14_RESULTS)/6_final.odb $(B14_RESULTS)/6_final.sdc $(B14_RESULTS)/6_final.v: $(B14_RESULTS)/6_final.def
+$(B14_REPORTS)/scan_chains.txt: $(B14_RESULTS)/3_place.odb
+
+b14_layout: $(B14_RESULTS)/6_final.def
 
 # SCAN ECO
 # Setup is repaired up to 20 ps, more than half of what 1.3 left at sign-off (+34.6 ps), and hold up
@@ -1048,10 +1119,10 @@ fs14_layout: $(FS14_RESULTS)/6_final.def
 
 $(FS14_RESULTS)/5_route.odb: $(STAMPS)/fs14_layout.sum
 	mkdir -p $(FS14_RESULTS) $(FS14_REPORTS) $(FS14_LOGS)
-	cp $(G16_RESULTS)/6_final.sdc $(FS14_RESULTS)/5_route.sdc
+	cp $(B14_RESULTS)/6_final.sdc $(FS14_RESULTS)/5_route.sdc
 	$(FS14_FLOW) run RUN_SCRIPT=$(abspath flow/scan_eco.tcl) RUN_LOG_NAME_STEM=5_4_scan_eco \
-	  ECO_START_ODB=$(abspath $(G16_RESULTS))/6_final.odb ECO_START_SDC=$(abspath $(G16_RESULTS))/6_final.sdc \
-	  ECO_START_CHAINS=$(abspath $(G16_REPORTS))/scan_chains.txt ECO_SETUP_MARGIN=$(FS14_SETUP_MARGIN) \
+	  ECO_START_ODB=$(abspath $(B14_RESULTS))/6_final.odb ECO_START_SDC=$(abspath $(B14_RESULTS))/6_final.sdc \
+	  ECO_START_CHAINS=$(abspath $(B14_REPORTS))/scan_chains.txt ECO_SETUP_MARGIN=$(FS14_SETUP_MARGIN) \
 	  > /dev/null 2>&1 || { tail -30 $(FS14_LOGS)/5_4_scan_eco.log; exit 1; }
 	@grep -E '^(Scan ECO|ECO scan_eco)' $(FS14_LOGS)/5_4_scan_eco.log
 
@@ -1094,11 +1165,13 @@ fs14_views_check: fs14_views
 	$(check_views)
 
 # CHECKS ON THE 1.4 LAYOUT
-# The checks of 1.3 on the final layout, whose tree is that of 1.3 with the twins on its leaves. The
-# scan flush runs the 1.4 bench copy and holds the traced chains to the committed chain description.
+# The checks of 1.3: the tree after it is built in the 1.4 flow, and the final layout, whose tree is
+# that tree with the twins on its leaves. The scan flush runs the 1.4 bench copy and holds the traced
+# chains to the committed chain description.
 fs14_checks: private CHECK_DIR = $(WORK)/fs14_checks
 fs14_checks: private CHECK_SDC_DIR = $(abspath release_1.3/constraints)
 fs14_checks: $(FS14_RESULTS)/6_final.def fs14_source
+	$(call clock_report,$(B14_RESULTS)/4_cts.odb,)
 	$(call clock_report,$(FS14_RESULTS)/6_final.odb,$(FS14_RESULTS)/6_final.spef)
 	$(call vt_share,$(FS14_RESULTS)/6_final.odb)
 	$(call scan_flush,$(FS14_RESULTS)/6_final.v,$(FS14_REPORTS)/scan_chains.txt,$(FS14_SOURCE),views/1.4/scan_chains.txt)
@@ -1124,11 +1197,11 @@ fs14_xcheck: $(FS14_RESULTS)/6_final.def
 	    XCHECK_DIR=$(WORK)/fs14_xcheck/$$(echo $$start | tr : _) || exit 1; \
 	done
 
-# The netlist of 1.4 is proved against the sources of 1.3, which it implements unchanged.
-fs14_equivalence: private SYNTH_RTL = $(G16_RTL_FILES)
-fs14_equivalence: private SYNTH_REPORTS = $(G16_REPORTS)/synth
+# The netlist of 1.4 is proved against the sources of 1.4.
+fs14_equivalence: private SYNTH_RTL = $(FS14_RTL_FILES)
+fs14_equivalence: private SYNTH_REPORTS = $(B14_REPORTS)/synth
 fs14_equivalence: private EQUIV_DIR = $(WORK)/fs14_equivalence
-fs14_equivalence: $(FS14_RESULTS)/6_final.def $(G16_SOURCE)/design.json
+fs14_equivalence: $(FS14_RESULTS)/6_final.def $(FS14_SOURCE)/design.json
 	$(call check_equivalence,$(FS14_RESULTS)/6_final.v)
 
 # The hold cells of 1.4 are held to the limits of 1.2 and 1.3.
@@ -1143,7 +1216,7 @@ fs14_picture: $(FS14_RESULTS)/6_final.gds $(FS14_RESULTS)/6_final.def
 	awk '$$1 == "swapped" { print "scan_twin", $$2, $$3 } $$1 == "added" { print "added", $$2, $$3 }' \
 	  $(FS14_REPORTS)/scan_eco_cells.txt > $(FS14_REPORTS)/picture_cells.txt
 	PICTURE_GDS=$(FS14_RESULTS)/6_final.gds PICTURE_DEF=$(FS14_RESULTS)/6_final.def PICTURE_PNG=doc/images/layout_1.4.png \
-	  PICTURE_CHANGES=$(FS14_REPORTS)/picture_cells.txt PICTURE_START_DEF=$(G16_RESULTS)/6_final.def \
+	  PICTURE_CHANGES=$(FS14_REPORTS)/picture_cells.txt PICTURE_START_DEF=$(B14_RESULTS)/6_final.def \
 	  PICTURE_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" $(PYTHON_EXE) scripts/layout_picture.py
 
 # SIGN-OFF OF RELEASE 1.4
@@ -1159,7 +1232,7 @@ fs14_scan_cases: $(FS14_RESULTS)/6_final.def fs14_source
 	$(MAKE) --no-print-directory scan_cases SCAN_CASE_NETLIST=$(FS14_RESULTS)/6_final.v SCAN_CASE_BENCH=$(FS14_SOURCE)
 
 fs14_signoff_inputs: $(FS14_RESULTS)/6_final.gds fs14_source fs14_views fs14_views_check fs14_checks fs14_occ_bench \
-  fs14_xcheck fs14_equivalence hold_buffers_1.4 scan_coverage_1.4 fs14_scan_cases
+  fs14_xcheck fs14_equivalence hold_buffers_1.4 scan_coverage_1.4 fs14_scan_cases repairs_1.4
 
 fs14_signoff: fs14_signoff_inputs
 	signoff run $(FS14_CONFIG) $(SIGNOFF_ARGS)

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(HOOKS_DIR)/report_timing.tcl
 
 # START DATABASE
-# The final layout of release 1.3 is read from its own build, which this stage never writes.
+# The final layout of the 1.4 logic is read from its own build, which this stage never writes.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
@@ -31,6 +31,26 @@ source $::env(HOOKS_DIR)/eco_routing.tcl
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_modes scan_eco_before $scenes
+
+# SLEW AND LOAD MISSES OF THE START LAYOUT
+# The routed round of the flow does not repair slew, so a hold cell that it added can still miss
+# the limit on its routed wire (two on macro address pins in the first 1.4 layout). Those nets are
+# left to the repair below, which may buffer them but resizes no cell of the start layout.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set start_miss_nets [dict create]
+foreach line [split $violators \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins $pin_name]
+  if {$pin eq ""} { error "slew or load miss at $pin_name, which names no pin" }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL"} { error "no net at $pin_name" }
+  dict set start_miss_nets [$net getName] 1
+}
+set start_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$start_misses && ![dict size $start_miss_nets]} { error "$start_misses slew or load misses, none read from the report" }
+puts "Scan ECO: $start_misses slew or load misses in the start layout, on [dict size $start_miss_nets] nets left to repair"
 
 # STATE BEFORE THE CHANGE
 set cells_before [dict create]
@@ -359,6 +379,7 @@ set held_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || ![dict exists $pins_before [$net getName]]} continue
   if {[dict get $pins_before [$net getName]] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} continue
+  if {[dict exists $start_miss_nets [$net getName]]} continue
   $net setDoNotTouch 1
   lappend held_nets $net
 }
@@ -398,7 +419,7 @@ foreach inst $released {
 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
-# CHANGE AGAINST RELEASE 1.3
+# CHANGE AGAINST THE START LAYOUT
 set counts [dict create added 0 swapped 0 moved 0 resized 0]
 set out [open $::env(REPORTS_DIR)/scan_eco_cells.txt w]
 foreach inst [$block getInsts] {

@@ -3,7 +3,7 @@ design = "build/usb4_decode/full_scan_source/design.json"
 patience = 3
 
 [files]
-synth = "build/usb4_decode/results/asap7/usb4_decode/grade_1600/1_2_yosys.v"
+synth = "build/usb4_decode/results/asap7/usb4_decode/base_1_4/1_2_yosys.v"
 def = "build/usb4_decode/results/asap7/usb4_decode/full_scan/6_final.def"
 gds = "build/usb4_decode/results/asap7/usb4_decode/full_scan/6_final.gds"
 
@@ -18,20 +18,20 @@ figure = "hold_slack_ns"
 min = 0.002
 
 # SCAN ECO
-# The final layout of 1.3 with its 142 plain falling-edge flops swapped in place to their scan twins
-# (SDFL of the same size and Vt), which lead the two rx_clk chains. Sizes come from the falling-edge
-# report of run r23 on the 1.3 layout: 142 swaps; 51 twins without five free sites on one side, 18
-# of which fit by moving left into the room on their other side and 33 of which the legalizer moves,
-# with a tenth more for twins that share the same free sites; 40 new cells for buffers on the two
-# scan paths through the lanes (293 and 407 um) and on the scan enable leaves, and for hold cells
-# between twins, which shift at the same edge; no removed cell; the nets at the twins' pins (two
-# a twin, about 290), their clock and scan enable leaves and the neighbours that the router frees,
-# doubled.
+# The final layout of the 1.4 logic (flow of 1.3) with its 142 plain falling-edge flops swapped in
+# place to their scan twins (SDFL of the same size and Vt), which lead the two rx_clk chains. The
+# limits were set from the falling-edge report of run r23 on the 1.3 layout, whose falling-edge flops
+# are the same 142: 142 swaps; 51 twins without five free sites on one side, 18 of which fit by
+# moving left into the room on their other side and 33 of which the legalizer moves, with a tenth
+# more for twins that share the same free sites; 40 new cells for buffers on the two scan paths
+# through the lanes and on the scan enable leaves, and for hold cells between twins, which shift at
+# the same edge; no removed cell; the nets at the twins' pins (two a twin, about 290), their clock
+# and scan enable leaves and the neighbours that the router frees, doubled.
 [frozen]
-start = "build/usb4_decode/results/asap7/usb4_decode/grade_1600/6_final.def"
+start = "build/usb4_decode/results/asap7/usb4_decode/base_1_4/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_dn_lane*.lane_fall_q*", "u_up_lane*.lane_fall_q*", "u_dn_fifo.write_gray_fall*", "u_up_fifo.write_gray_fall*"]
-reason = "scan ECO of release 1.4 on the final layout of release 1.3: the falling-edge lane registers and write pointer copies become scan flops in place, and those without room beside them move to the nearest free sites"
+reason = "scan ECO of release 1.4 on the final layout of its logic: the falling-edge lane registers and write pointer copies become scan flops in place, and those without room beside them move to the nearest free sites"
 
 [[goal]]
 figure = "cells_resized"
