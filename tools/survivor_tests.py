@@ -4,8 +4,8 @@
 Each case of a case list (tests/survivors/cases.toml: mutants that survive sign-off's mutant runs;
 tests/repairs/cases.toml: defects of a release before their repair) plants one fault in a copy of a
 release's sources as a patch and runs the test that is meant to catch it: one run of the main bench
-(design.json) or of the configuration's late-resolution bench ([[extra_bench]]), or a unit bench of
-tests/units. A case passes when the test passes on the release's own sources and fails on the
+(design.json, kind bench), of the configuration's late-resolution bench (late) or other extra bench
+(extra), both [[extra_bench]], or a unit bench of tests/units. A case passes when the test passes on the release's own sources and fails on the
 patched copy.
 
 A case fails when the test fails on the release's sources, passes on the patched copy, or cannot be
@@ -86,8 +86,8 @@ def main():
         return copy
 
     def command_for(case, copy):
-        if case["kind"] in ("late", "bench"):
-            benches = config.get("extra_bench", []) if case["kind"] == "late" else [design["bench"]]
+        if case["kind"] in ("late", "extra", "bench"):
+            benches = config.get("extra_bench", []) if case["kind"] != "bench" else [design["bench"]]
             matches = [(bench, plusargs) for bench in benches for plusargs in bench["plusargs"]
                        if plusargs.split()[0] == case["run"].split()[0] and plusargs.startswith(case["run"])]
             if len(matches) != 1:
@@ -154,7 +154,7 @@ def main():
             continue
         good = verdict_of["release"] == "PASS" and verdict_of["mutant"] == "FAIL"
         status |= not good
-        test = label.split()[0] if case["kind"] in ("late", "bench") else label
+        test = label.split()[0] if case["kind"] != "unit" else label
         print(f"{case['name']:<34} {case['kind'] + ' ' + test:<22} {verdict_of['release']:<8} "
               f"{verdict_of['mutant']:<8} {'caught' if good else 'MISS':<7} {row[-1]}")
     if status:
