@@ -1033,8 +1033,7 @@ B14_FLOW = $(FLOW) $(B14_FLOW_SETTINGS)
 
 .PHONY: fs14_source fs14_layout fs14_gds b14_synth b14_layout
 
-fs14_source_INPUTS = $(g16_source_INPUTS) release_1.4/rtl.patch release_1.4/model.patch release_1.4/bench.patch \
-  release_1.4/design.patch
+fs14_source_INPUTS = $(g16_source_INPUTS) release_1.4/rtl.patch release_1.4/model.patch release_1.4/bench.patch
 b14_synth_INPUTS = $(FS14_RTL_FILES) $(CONSTRAINTS) $(G16_CONSTRAINTS) tools/synth.tcl
 b14_floorplan_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_floorplan_INPUTS))
 b14_place_INPUTS = $(subst $(G16_RESULTS)/,$(B14_RESULTS)/,$(g16_place_INPUTS))
@@ -1064,8 +1063,7 @@ $(FS14_SOURCE)/design.json: $(STAMPS)/fs14_source.sum
 	cp -r rtl model tb $(FS14_SOURCE)/
 	for patch in $(FS14_PATCHES); do patch -s -p1 -d $(FS14_SOURCE) < $$patch || exit 1; done
 	patch -s -p1 -o - design.json < eco/design.patch > $@.eco
-	patch -s -p1 -o - $@.eco < release_1.3/design.patch > $@.g16 && rm $@.eco
-	patch -s -p1 -o - $@.g16 < release_1.4/design.patch > $@.new && rm $@.g16
+	patch -s -p1 -o - $@.eco < release_1.3/design.patch > $@.new && rm $@.eco
 	sed -e 's#"\(rtl\|model\|tb\)/#"$(FS14_SOURCE)/\1/#' $@.new > $@ && rm $@.new
 
 # SYNTHESIS AND LAYOUT OF THE 1.4 LOGIC

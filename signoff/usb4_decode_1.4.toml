@@ -229,6 +229,18 @@ plusargs = [
   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3 +scan_clk_stopped +sync_late_seed=17",
 ]
 
+# CASES OF THE 1.4 REPAIRS
+# The main bench with the three cases that show the repairs of 1.4 at the ports. The bench of the
+# design description holds the twelve runs that sign-off allows it, so these run here.
+[[extra_bench]]
+top = "usb4_decode_tb"
+files = ["build/usb4_decode/full_scan_source/model/usb4_decode_model_pkg.sv", "build/usb4_decode/full_scan_source/tb/sync_model_pkg.sv", "build/usb4_decode/full_scan_source/tb/usb4_decode_stimulus_pkg.sv", "build/usb4_decode/full_scan_source/tb/usb4_decode_checker_pkg.sv", "build/usb4_decode/full_scan_source/tb/usb4_decode_tb.sv"]
+plusargs = [
+  "+test=hunting_idle",
+  "+test=trigger_ctrl_enable",
+  "+test=status_rx_reset",
+]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "config_port"
