@@ -50,23 +50,23 @@ usb4_decode_1.3,setup_slack_ns,0.034627
 usb4_decode_1.3,synth_cells,77719
 usb4_decode_1.3,timed_endpoints,167608
 usb4_decode_1.3,wire_length_um,934569
-usb4_decode_1.4,bench_cycles,22231
+usb4_decode_1.4,bench_cycles,22126
 usb4_decode_1.4,bench_latency_max_cycles,157
 usb4_decode_1.4,bench_latency_spread_cycles,1
 usb4_decode_1.4,bench_sustained_gbps,40
-usb4_decode_1.4,cell_area_um2,14452.3
+usb4_decode_1.4,cell_area_um2,14392.8
 usb4_decode_1.4,core_area_um2,49145.8
 usb4_decode_1.4,die_area_um2,51187.2
 usb4_decode_1.4,excepted_endpoints,22058
 usb4_decode_1.4,exceptions,30
-usb4_decode_1.4,hold_slack_ns,0.004258
+usb4_decode_1.4,hold_slack_ns,0.003013
 usb4_decode_1.4,max_delays_ns,12.25
 usb4_decode_1.4,period_ns,0.625
-usb4_decode_1.4,power_mw,189.483
-usb4_decode_1.4,setup_slack_ns,0.034197
-usb4_decode_1.4,synth_cells,77719
-usb4_decode_1.4,timed_endpoints,168176
-usb4_decode_1.4,wire_length_um,935356
+usb4_decode_1.4,power_mw,189.596
+usb4_decode_1.4,setup_slack_ns,0.018384
+usb4_decode_1.4,synth_cells,75280
+usb4_decode_1.4,timed_endpoints,168190
+usb4_decode_1.4,wire_length_um,929048
 usb4_decode_eco,bench_cycles,19872
 usb4_decode_eco,bench_latency_max_cycles,154
 usb4_decode_eco,bench_latency_spread_cycles,1
