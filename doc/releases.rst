@@ -4,6 +4,12 @@ Releases
 These notes give each release of usb4_decode a section of its own: what it changes, how it is
 built, the run that it rests on, its figures and what stays listed.
 
+Releases 1.0 to 1.3 keep four defects that release 1.4 repairs: hunting never frames a link that
+leaves an idle word between packets, a reset that falls between clock edges can let a crossing FIFO
+deliver a stale entry, a CTRL write that enables a trigger unit can fire it on a packet from before
+the write, and STATUS keeps lock and deskew through a receive reset. Their layouts are kept as they
+were signed off.
+
 Release 1.0
 -----------
 
@@ -624,76 +630,111 @@ purple (class ``clock_gate``) and the 295 registers moved to their output pins i
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3 with full scan. The 142 falling-edge flops that 1.3 left outside
-the chains (the 132 first registers of the receive lanes and the 10 write-pointer copies of
-the crossing FIFOs) are scan flops at the heads of the two rx_clk chains. It is made the way a
-late scan fix is made on a closed block, as an ECO on the final layout of 1.3, so the timing
-closure, clock trees, grid and macros of 1.3 stay as they are. The RTL and the constraints are
-those of 1.3, and its limits are the 1.6 GHz grade's.
+Release 1.4 is release 1.3 with full scan and four repairs of its logic. The 142 falling-edge
+flops that 1.3 left outside the chains (the 132 first registers of the receive lanes and the 10
+write-pointer copies of the crossing FIFOs) are scan flops at the heads of the two rx_clk chains.
+The repairs are in ``release_1.4/rtl.patch``:
 
-* ``flow/scan_eco.tcl`` (``make fs14_layout``, flow variant ``full_scan``) swaps each flop to
-  the SDFL of its size and Vt in place, on its own clock leaf, stitches the twins ahead of the
-  old first flops of the rx_clk chains with no falling-edge flop after a rising-edge one, and
-  hangs each leaf's twins on a scan enable branch buffer of their own. Only the nets that the
-  change touched are routed again, with every other wire held, and repair works only on those
-  nets.
-* ``release_1.4/bench.patch``: the scan flush bench drives ``scan_in`` 2 ns after the rising
-  edge of ``scan_clk`` and strobes ``scan_out`` 3 ns before the next one, as the tester does,
-  and the OCC bench's sweep places each phase itself at 0.625 ns.
+* Hunting skips all-zero data words before a candidate's confirmation, so a link that leaves an
+  idle word between packets frames again after hunting (interface specification, Parser states).
+* Each domain's logic takes its reset from one more register after the synchronizer, so the
+  reset reaches it at a clock edge. Before, ``rx_rst_n`` falling inside the setup window of a
+  write could stop the register file's write while the writer's pointer stepped, and the reader
+  could deliver a stale entry. The core domain had the same structure at the reader's pointer.
+* In the cycle after a CTRL write, while the flush clears the unit's stages, the trigger unit
+  does not fire. Before, the packet held in the last stage fired under the new enable.
+* A receive break without a word clears the direction's STATUS lock and deskew bits, which
+  before kept the values of the last word for the whole receive reset.
+
+Each repair has a test that fails on the sources before it and passes after
+(``make repairs_1.4``, ``tests/repairs/``): the bench cases ``hunting_idle``,
+``trigger_ctrl_enable`` and ``status_rx_reset``, which sign-off runs as an extra bench of the
+1.4 configuration, and the unit benches ``crossing_reset_race_tb`` (a receive reset against a
+running crossing FIFO, with the race of a reset that changes between edges modelled at the
+writer's registers) and ``reset_sync_register_tb``. The reference model and the checker carry
+the new hunting rule, the trigger restart window and the STATUS follow limit
+(``release_1.4/model.patch``, ``release_1.4/bench.patch``).
+
+The logic change rules out an ECO on the 1.3 layout, so 1.4 is laid out again in two stages.
+
+* ``make b14_layout`` (flow variant ``base_1_4``) runs synthesis and the flow of 1.3 on the 1.4
+  sources, with the constraints, settings and hooks of 1.3.
+* ``flow/scan_eco.tcl`` (``make fs14_layout``, flow variant ``full_scan``) then swaps each
+  falling-edge flop to the SDFL of its size and Vt in place, on its own clock leaf, stitches the
+  twins ahead of the old first flops of the rx_clk chains with no falling-edge flop after a
+  rising-edge one, and hangs each leaf's twins on a scan enable branch buffer of their own. Only
+  the nets that the change touched are routed again, with every other wire held, and repair
+  works only on those nets and on nets that already miss a slew limit in the start layout.
+* ``release_1.4/bench.patch`` also makes the scan flush bench drive ``scan_in`` 2 ns after the
+  rising edge of ``scan_clk`` and strobe ``scan_out`` 3 ns before the next one, as the tester
+  does, and the OCC bench's sweep place each phase itself at 0.625 ns.
 * ``views/1.4/`` holds the LEF, the Liberty models and the scan chain description
   (``scan_chains.txt``, written by ``scripts/scan_chain_view.py`` from the final netlist and
   DEF), which the flush bench reads.
-* ``make scan_coverage`` gives the flops in chains of every release; in 1.4 only the OCC flops
-  and the reset synchronizer stages stay out.
 
-The report behind the ECO is run r23 (``runs/r23_scan_report.rst``) and the ECO runs are r24
-(``runs/r24_scan_eco.rst``).
+Release 1.4 as it stood before the repairs, the same scan ECO on the final layout of 1.3 (runs
+r24 and r25), builds at commit ``6c37a32``. The report behind the scan ECO is run r23
+(``runs/r23_scan_report.rst``), the first ECO runs are r24 (``runs/r24_scan_eco.rst``), and the
+repairs and the new layout are run r27 (``runs/r27_repairs.rst``).
 
 Where release 1.4 stands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 gave SIGNOFF PASS in run r25 (``signoff run signoff/usb4_decode_1.4.toml --record``
-in the working build, files of commit ``9c3b8d0``, on the layout of r24d), 31 checks in func,
-shift and capture at 0.625 ns with every goal met, and again in run r26, one ``make signoff
-SIGNOFF_ARGS=--record`` of all five releases from a clean clone of commit ``12aad5b`` (4 hours
-40 minutes), with its final DEF byte-equal to r24d's (``runs/r26_five_releases.rst``). The
-release bars (``--release``) were not run for 1.4.
+Release 1.4 with the repairs gave SIGNOFF PASS in run r27 (``signoff run
+signoff/usb4_decode_1.4.toml --record`` in the working build, files of commit ``066dc6c``, on
+the layout of r27c), 31 checks in func, shift and capture at 0.625 ns with every goal met. Before
+the repairs, 1.4 gave SIGNOFF PASS in r25 and in the clean run r26. The release bars
+(``--release``) were not run for 1.4.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.3 (r21)
-     - 1.4 (r25)
+     - 1.4 before the repairs (r25)
+     - 1.4 (r27)
    * - setup at SS, func and capture / shift
      - +34.6 / +108.8 ps
      - +34.2 / +109.9 ps
+     - +18.4 / +117.6 ps
    * - hold at FF (goal +2 ps)
      - +4.3 ps
      - +4.3 ps
+     - +3.0 ps
    * - power on the workload (goal 240 mW)
      - 189.5 mW
      - 189.5 mW
+     - 189.6 mW
    * - cell area
      - 14,441 um2
      - 14,452 um2
+     - 14,393 um2
    * - hold cells, on the receive inputs
      - 563, 0
      - 564, 0
+     - 594, 0
    * - flops in scan chains
      - 22,822 of 22,994 (99.25%)
      - 22,964 of 22,994 (99.87%)
+     - 22,966 of 22,996 (99.87%)
    * - OCC bench at 0.625 ns
      - 44 of 46 runs, two listed misses
      - 46 of 46 runs
-   * - ECO against 1.3 (goals)
+     - 46 of 46 runs
+   * - scan ECO (goals 142, 56, 40, 0, 600)
      - no ECO
-     - 142 resized (142), 53 moved (56), 11 added (40), 0 removed (0), 322 nets rerouted (600)
+     - 142 resized, 53 moved, 11 added, 0 removed, 322 nets rerouted
+     - 142 resized, 56 moved, 15 added, 0 removed, 331 nets rerouted
 
 Weaknesses:
 
-* The ECO's goals were written from the report of r23 after the first ECO run (r24a) had
-  finished, so they are not independent of it.
+* Setup is +18.4 ps at the configuration inputs, whose slack rests on a synthesis-only input
+  delay, and hold has 1.0 ps of room over its goal.
+* The scan ECO's limits were written for the layout of 1.3 after its first run there (r24a), so
+  they are not independent of it, and on the new layout the 56 moved cells meet that goal exactly.
+* The reset race is shown by a white-box unit bench that models only the assertion race. One
+  register resolves the asynchronous assertion of each domain reset, and no bench models its
+  metastability.
 * The first twin of each rx_clk chain takes ``scan_in`` at the falling edge. A tester that
   changed ``scan_in`` at that edge, outside the interface's 1 to 3 ns after the rising edge,
   would race it.
@@ -704,10 +745,11 @@ Weaknesses:
   survivors stand as in 1.3.
 
 .. image:: images/layout_1.4.png
-   :alt: Layout of release 1.4 (r24d): scan twins blue, cells added by the ECO green
+   :alt: Layout of release 1.4 (r27c): scan twins blue, cells added by the ECO green
 
-The layout of release 1.4, run r24d (``make fs14_picture``): rows, macros and M8/M9 straps as
+The layout of release 1.4, run r27c (``make fs14_picture``): rows, macros and M8/M9 straps as
 in the 1.0 picture, the 142 scan twins in blue (class ``scan_twin``), in columns at the west
-edge beside the lane pins and in two small groups at the write-pointer copies, and the 11
+edge beside the lane pins and in two small groups at the write-pointer copies, and the 15
 cells that the ECO added in green (class ``added``): the eight scan enable branch buffers among
-the twins and three repair cells on the scan paths.
+the twins, the repair cells on the scan paths, and the two buffers on the macro address nets
+whose slew the start layout missed (one of them alone in the middle of the die).

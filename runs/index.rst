@@ -348,3 +348,33 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,452 (1.4)
      - r26_five_releases.rst
+   * - r27a
+     - 4771f58
+     - ``make b14_layout``: synthesis and the 1.3 flow on the repaired 1.4 sources (6 min)
+     - +18.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - -
+     - r27_repairs.rst
+   * - r27c
+     - 4771f58
+     - scan ECO on r27a, nets with slew misses in the start layout free for repair: 142 twins, 15 added, 56 moved, 328 nets routed (r27b stopped on those two misses)
+     - +18.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - -
+     - r27_repairs.rst
+   * - r27
+     - 066dc6c
+     - ``signoff run signoff/usb4_decode_1.4.toml --record`` (working build, layout of r27c, 31 minutes): 1.4 SIGNOFF PASS, 31 checks, every goal met
+     - +18.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 14,393
+     - r27_repairs.rst

@@ -8,11 +8,11 @@ hands each received word, stamped with its arrival time and path state, to the
 capture memory a fixed 138 core cycles after it reached the parser. It is one flat
 level in ASAP7 at 1.406 GHz, with 24 SRAM macros, in three modes: functional, scan
 shift and at-speed capture. Release 1.3 is the same block at 1.6 GHz, and release 1.4 is
-1.3 with full scan.
+1.3 with full scan and four repairs of its logic.
 
-<img src="doc/images/layout_1.4.png" width="480" alt="Layout of release 1.4, run r24d">
+<img src="doc/images/layout_1.4.png" width="480" alt="Layout of release 1.4, run r27c">
 
-*Release 1.4, run r24d (commit `9c3b8d0`): standard-cell rows beige, macros grey, M8 straps blue, M9 straps red, the 142 falling-edge flops swapped to scan flops dark blue and the 11 cells that the scan ECO added green.*
+*Release 1.4, run r27c (commit `4771f58`): standard-cell rows beige, macros grey, M8 straps blue, M9 straps red, the 142 falling-edge flops swapped to scan flops dark blue and the 15 cells that the scan ECO added green.*
 
 ## Targets and results
 
@@ -22,33 +22,33 @@ Each cell gives the figure and the run that measured it (`runs/index.rst`). Rele
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|---|
-| setup at SS, 5% OCV, func and capture | slack >= 0 at 0.7112 ns (1.3 and 1.4: 0.625 ns) | +37.8 ps (r07) | +38.5 ps (r10) | +33.0 ps (r13) | +34.6 ps at 0.625 ns (r21) | +34.2 ps at 0.625 ns (r25) |
-| setup at SS, shift | slack >= 0 | +405.0 ps (r07) | +403.7 ps (r10) | +393.2 ps (r13) | +108.8 ps (r20) | +109.9 ps (r25) |
-| hold at FF, every mode | slack >= 0 (1.3 and 1.4: goal +2 ps) | +7.1 ps (r07) | +7.0 ps (r10) | +0.9 ps (r13) | +4.3 ps (r21) | +4.3 ps (r25) |
-| configuration input / output paths | 320 ps input and 355 ps output delay outside the block (284 / 249 ps left inside it at 0.625 ns) | met in sign-off, inputs +37.8 ps (r06, the layout of r07) | met in sign-off (r10) | met in sign-off (r13), -51.2 / -38.7 ps if timed at 0.625 ns (r14) | +31.8 / +42.9 ps (r20) | +31.8 / +42.9 ps (r25) |
-| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s (r07) | 40 Gb/s (r21) | 40 Gb/s (r13) | 40 Gb/s (r21) | 40 Gb/s (r25) |
-| receive-to-output latency | <= 200 core cycles, spread <= 1 | 154 cycles, spread 1 (r07) | 154 cycles, spread 1 (r21) | 154 cycles (109.5 ns), spread 1 (r13) | 157 cycles (98.1 ns), spread 1 (r21) | 157 cycles (98.1 ns), spread 1 (r25) |
-| insertion delay at SS, OCC included (core, rx, shift) | <= 380 ps | 296.7, 182.4, 338.8 ps (r07) | 297.5, 182.4, 339.9 ps (r10) | 325.7, 173.6, 365.4 ps (r13) | 326.8, 198.7, 368.0 ps (r20) | 326.8, 198.9, 368.0 ps (r24d) |
-| skew at SS (core, rx, shift) | <= 60 ps per domain | 25.1, 22.5, 44.0 ps (r07) | 25.1, 22.5, 45.0 ps (r10) | 45.4, 13.5, 45.4 ps (r13) | 48.4, 22.9, 48.4 ps (r20) | 48.4, 22.9, 48.4 ps (r24d) |
-| scan_clk branches to the two OCCs | within 30 ps | 10.4 ps apart (r07) | 10.8 ps apart (r10) | not recorded | not recorded | 11.4 ps apart (r24d) |
-| SLVT share | <= 32% of cells | 3.7% (r07) | 3.7% (r10) | 5.8% (r13) | 10.5% (r20) | 10.5% (r24d) |
-| utilization | 62% at the floorplan | 62% at the floorplan, 68.8% final (r07) | not recorded | not recorded | not recorded | 68.2% final (r24d) |
-| die outline | about 1.5:1, long axis west to east, at most 51,200 um2 | 276.0 x 185.5 um, 51,187 um2 (r07) | outline of 1.0, no change (r10) | outline of 1.0, 51,187 um2 (r21) | outline of 1.0, 51,187 um2 (r21) | outline of 1.3, 51,187 um2 (r25) |
-| static IR drop | <= 3% per rail | 1.89% VDD, 1.97% VSS (r07) | 1.89% VDD, 1.97% VSS (r10) | 1.28% VDD, 1.33% VSS (r13) | 1.62% VDD, 1.41% VSS (r20) | 1.62% VDD, 1.41% VSS (r25) |
-| DRC | no class beyond a stock block's | none (r07) | clean (r10) | clean (r13) | clean (r20) | clean (r25) |
-| synthesized cells, sign-off's count | about 85,000 | 76,628 (r21) | 76,604 (r21) | 76,774 (r21) | 77,719 (r21) | 77,719, the synthesis of 1.3 (r25) |
-| coverage, lines and branches | >= 90% | 100%, 100% (r07) | 100%, 100% (r10) | 100%, 100% (r13) | 100%, 100% (r20) | 100%, 100% (r25) |
-| mutants killed, all and control logic | 85% and 70% (26 of 30, 14 of 20) | 27 of 30, 20 of 20 (r07) | 27 of 30, 20 of 20 (r10) | 26 of 30, 20 of 20 (r13) | 26 of 30, 20 of 20 (r20) | 26 of 30, 20 of 20 (r25) |
-| planted faults caught | all | 2 of 2 (r07) | 5 of 5 (r10) | 5 of 5 (r21) | 5 of 5 (r21) | 5 of 5 (r25) |
-| OCC bench, SS and FF delays | two pulses a capture request, no phase under half a period at a switch | pass, shortest phase at a switch 0.3637 ns core, 0.8066 ns rx with SS delays (r07) | pass, shortest phase at a switch 0.3637 / 0.3588 ns core, 0.8066 / 0.8013 ns rx with SS / FF delays (r10) | pass (r13) | pass, two listed misses (r21) | pass, 46 of 46 runs, no listed miss (r24d) |
-| four-state reset check, final netlist from unknown flops | no unknown control output | fails, listed (r21) | fails, listed (r21) | passes (r21) | passes (r21) | passes (r24d) |
-| output slew | 80 ps from 1.2 on | no limit | no limit | met (r12d) | met (r21) | met (r25) |
-| power on the workload, TT | goal <= 240 mW from 1.2 on (1.2 also 215 mW) | 247.6 mW (r07) | 247.7 mW (r10) | 182.3 mW (r13) | 189.5 mW (r21) | 189.5 mW (r25) |
-| cell area | goal <= 14,400 um2 in 1.2 | 14,718 um2 (r07) | 14,724.3 um2 (r10) | 14,435.5 um2, open (r13) | 14,441 um2 (r21) | 14,452 um2 (r25) |
-| hold cells in all | goal <= 2,600 from 1.2 on | not recorded | 5,312 (r11, on the r10 layout) | 1,018 (r13) | 563 (r21) | 564 (r24d) |
-| hold cells on the receive inputs | goal <= 300 from 1.2 on | not recorded | 1,667 (r11, on the r10 layout) | 557, open (r13) | 0 (r21) | 0 (r24d) |
-| ECO size against the layout it starts from | 1.1 against 1.0: 100, 18, 0 cells added, removed, moved, 400 nets; 1.4 against 1.3: 142 resized, 56 moved, 40 added, 0 removed, 600 nets | no ECO | 90, 16, 0 cells, 312 nets, no other change (r10) | no ECO | no ECO | 142 resized, 53 moved, 11 added, 0 removed, 322 nets (r25) |
-| scan coverage (flops in chains) | every flop but the OCC flops and reset synchronizer stages, from 1.4 on | 22,820 of 22,850 (99.87%) (r25) | 22,822 of 22,852 (99.87%) (r25) | 22,822 of 22,852 (99.87%) (r25) | 22,822 of 22,994 (99.25%), 142 falling-edge flops out (r25) | 22,964 of 22,994 (99.87%), OCC and reset synchronizers out (r25) |
+| setup at SS, 5% OCV, func and capture | slack >= 0 at 0.7112 ns (1.3 and 1.4: 0.625 ns) | +37.8 ps (r07) | +38.5 ps (r10) | +33.0 ps (r13) | +34.6 ps at 0.625 ns (r21) | +18.4 ps at 0.625 ns (r27) |
+| setup at SS, shift | slack >= 0 | +405.0 ps (r07) | +403.7 ps (r10) | +393.2 ps (r13) | +108.8 ps (r20) | +117.6 ps (r27) |
+| hold at FF, every mode | slack >= 0 (1.3 and 1.4: goal +2 ps) | +7.1 ps (r07) | +7.0 ps (r10) | +0.9 ps (r13) | +4.3 ps (r21) | +3.0 ps (r27) |
+| configuration input / output paths | 320 ps input and 355 ps output delay outside the block (284 / 249 ps left inside it at 0.625 ns) | met in sign-off, inputs +37.8 ps (r06, the layout of r07) | met in sign-off (r10) | met in sign-off (r13), -51.2 / -38.7 ps if timed at 0.625 ns (r14) | +31.8 / +42.9 ps (r20) | met in sign-off, worst setup +18.4 ps at `cfg_data[30]` (r27) |
+| sustained rate per direction | >= 40 Gb/s | 40.000 Gb/s (r07) | 40 Gb/s (r21) | 40 Gb/s (r13) | 40 Gb/s (r21) | 40 Gb/s (r27) |
+| receive-to-output latency | <= 200 core cycles, spread <= 1 | 154 cycles, spread 1 (r07) | 154 cycles, spread 1 (r21) | 154 cycles (109.5 ns), spread 1 (r13) | 157 cycles (98.1 ns), spread 1 (r21) | 157 cycles (98.1 ns), spread 1 (r27) |
+| insertion delay at SS, OCC included (core, rx, shift) | <= 380 ps | 296.7, 182.4, 338.8 ps (r07) | 297.5, 182.4, 339.9 ps (r10) | 325.7, 173.6, 365.4 ps (r13) | 326.8, 198.7, 368.0 ps (r20) | 303.0, 198.0, 345.2 ps (r27c) |
+| skew at SS (core, rx, shift) | <= 60 ps per domain | 25.1, 22.5, 44.0 ps (r07) | 25.1, 22.5, 45.0 ps (r10) | 45.4, 13.5, 45.4 ps (r13) | 48.4, 22.9, 48.4 ps (r20) | 30.0, 22.8, 33.0 ps (r27c) |
+| scan_clk branches to the two OCCs | within 30 ps | 10.4 ps apart (r07) | 10.8 ps apart (r10) | not recorded | not recorded | 8.7 ps apart (r27c) |
+| SLVT share | <= 32% of cells | 3.7% (r07) | 3.7% (r10) | 5.8% (r13) | 10.5% (r20) | 8.5% (r27c) |
+| utilization | 62% at the floorplan | 62% at the floorplan, 68.8% final (r07) | not recorded | not recorded | not recorded | 68.1% final (r27c) |
+| die outline | about 1.5:1, long axis west to east, at most 51,200 um2 | 276.0 x 185.5 um, 51,187 um2 (r07) | outline of 1.0, no change (r10) | outline of 1.0, 51,187 um2 (r21) | outline of 1.0, 51,187 um2 (r21) | outline of 1.3, 51,187 um2 (r27) |
+| static IR drop | <= 3% per rail | 1.89% VDD, 1.97% VSS (r07) | 1.89% VDD, 1.97% VSS (r10) | 1.28% VDD, 1.33% VSS (r13) | 1.62% VDD, 1.41% VSS (r20) | 1.40% VDD, 1.71% VSS (r27) |
+| DRC | no class beyond a stock block's | none (r07) | clean (r10) | clean (r13) | clean (r20) | clean (r27) |
+| synthesized cells, sign-off's count | about 85,000 | 76,628 (r21) | 76,604 (r21) | 76,774 (r21) | 77,719 (r21) | 75,280 (r27) |
+| coverage, lines and branches | >= 90% | 100%, 100% (r07) | 100%, 100% (r10) | 100%, 100% (r13) | 100%, 100% (r20) | 100%, 100% (r27) |
+| mutants killed, all and control logic | 85% and 70% (26 of 30, 14 of 20) | 27 of 30, 20 of 20 (r07) | 27 of 30, 20 of 20 (r10) | 26 of 30, 20 of 20 (r13) | 26 of 30, 20 of 20 (r20) | 26 of 30, 20 of 20 (r27) |
+| planted faults caught | all | 2 of 2 (r07) | 5 of 5 (r10) | 5 of 5 (r21) | 5 of 5 (r21) | 5 of 5 (r27) |
+| OCC bench, SS and FF delays | two pulses a capture request, no phase under half a period at a switch | pass, shortest phase at a switch 0.3637 ns core, 0.8066 ns rx with SS delays (r07) | pass, shortest phase at a switch 0.3637 / 0.3588 ns core, 0.8066 / 0.8013 ns rx with SS / FF delays (r10) | pass (r13) | pass, two listed misses (r21) | pass, 46 of 46 runs, no listed miss (r27c) |
+| four-state reset check, final netlist from unknown flops | no unknown control output | fails, listed (r21) | fails, listed (r21) | passes (r21) | passes (r21) | passes (r27c) |
+| output slew | 80 ps from 1.2 on | no limit | no limit | met (r12d) | met (r21) | met (r27) |
+| power on the workload, TT | goal <= 240 mW from 1.2 on (1.2 also 215 mW) | 247.6 mW (r07) | 247.7 mW (r10) | 182.3 mW (r13) | 189.5 mW (r21) | 189.6 mW (r27) |
+| cell area | goal <= 14,400 um2 in 1.2 | 14,718 um2 (r07) | 14,724.3 um2 (r10) | 14,435.5 um2, open (r13) | 14,441 um2 (r21) | 14,393 um2 (r27) |
+| hold cells in all | goal <= 2,600 from 1.2 on | not recorded | 5,312 (r11, on the r10 layout) | 1,018 (r13) | 563 (r21) | 594 (r27c) |
+| hold cells on the receive inputs | goal <= 300 from 1.2 on | not recorded | 1,667 (r11, on the r10 layout) | 557, open (r13) | 0 (r21) | 0 (r27c) |
+| ECO size against the layout it starts from | 1.1 against 1.0: 100, 18, 0 cells added, removed, moved, 400 nets; 1.4 scan ECO: 142 resized, 56 moved, 40 added, 0 removed, 600 nets | no ECO | 90, 16, 0 cells, 312 nets, no other change (r10) | no ECO | no ECO | 142 resized, 56 moved, 15 added, 0 removed, 331 nets (r27) |
+| scan coverage (flops in chains) | every flop but the OCC flops and reset synchronizer stages, from 1.4 on | 22,820 of 22,850 (99.87%) (r25) | 22,822 of 22,852 (99.87%) (r25) | 22,822 of 22,852 (99.87%) (r25) | 22,822 of 22,994 (99.25%), 142 falling-edge flops out (r25) | 22,966 of 22,996 (99.87%), OCC and reset synchronizers out (r27c) |
 
 The final DEFs of r12d and r13 are byte-equal, as are those of r20 and r21. For 1.0 and 1.1,
 sign-off counts 24 cells fewer than synthesis reports (76,652 in r07 and 76,628 in r08). Hold
@@ -61,7 +61,8 @@ estimates.
 * Release 1.1 gave SIGNOFF PASS and passed the release bars in r10 (commit `2367d1d`), and passed again in r13, r21 and r26.
 * Release 1.2 is not signed off. It gave SIGNOFF OPEN in r12d (commit `d4e9029`), r13 (commit `626b89b`), r21 (commit `ddc5057`) and r26 (commit `12aad5b`), with only the listed cell-area goal open.
 * Release 1.3 gave SIGNOFF PASS and passed the release bars in r21 (commit `ddc5057`), on the layout of r20 (commit `5e8c16a`), and passed again in r26.
-* Release 1.4 gave SIGNOFF PASS in r25 (commit `9c3b8d0`, working build), 31 checks, on the layout of r24d, and again in r26 (commit `12aad5b`), one clean-checkout `make signoff` of all five releases that also gave SIGNOFF PASS for 1.0, 1.1 and 1.3 and SIGNOFF OPEN for 1.2 with only its listed cell-area goal open (`runs/r26_five_releases.rst`).
+* Release 1.4 with its four logic repairs gave SIGNOFF PASS in r27 (commit `066dc6c`, working build), 31 checks in func, shift and capture, on the new layout of r27c (`runs/r27_repairs.rst`). Release 1.4 as it stood before the repairs (the scan ECO on the layout of 1.3) gave SIGNOFF PASS in r25 and r26 and builds at commit `6c37a32`.
+* Run r26 (commit `12aad5b`) was one clean-checkout `make signoff` of all five releases as they then stood: SIGNOFF PASS for 1.0, 1.1, 1.3 and 1.4 and SIGNOFF OPEN for 1.2 with only its listed cell-area goal open (`runs/r26_five_releases.rst`). No such run of all five has been made since the 1.4 repairs.
 
 The changes, runs, figures and weaknesses of each release are given in full in `doc/releases.rst`.
 
@@ -82,6 +83,10 @@ Release 1.2:
 * Hold at FF is +0.9 ps in sign-off against +3.4 ps in the flow's own timing.
 * The scan order inside each chain is new, so test patterns of 1.0 do not apply.
 
+Releases 1.0 to 1.3 keep the four defects that 1.4 repairs (hunting across idle words, a stale
+crossing entry when a reset falls between clock edges, a trigger fired by a CTRL write, and STATUS
+lock and deskew held through a receive reset).
+
 Release 1.3:
 
 * The late-resolution runs pass with a model window of 0.45 ns, which is a bench setting.
@@ -92,7 +97,14 @@ Release 1.3:
 Release 1.4:
 
 * The late-resolution model window of 0.45 ns and the weaknesses of 1.2 stand, as in 1.3.
-* The scan ECO's goals were written after its first run (r24a), so they are not independent of it.
+* Setup is +18.4 ps, at the configuration inputs, which rest on a synthesis-only input delay, and
+  hold +3.0 ps against the goal of +2 ps.
+* The scan ECO's limits were written for the layout of 1.3 after its first run there (r24a), and
+  on the new layout its 56 moved cells meet that goal exactly.
+* The reset race is shown by a white-box unit bench, and one register resolves the asynchronous
+  assertion of each domain reset, with no metastability model.
+* The simulator and sign-off's Verilator draw different stimuli from one seed, because two random
+  draws in one argument list are evaluated in opposite orders. Both pass.
 * The release bars (`signoff run --release`) were not run for 1.4, and no ATPG has read its chain description.
 * The flush and OCC benches run without a metastability model and the flush without delays, so
   the 2 ns and 3 ns tester offsets only order events; shift-mode timing covers the margins.
