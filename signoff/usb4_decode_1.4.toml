@@ -275,6 +275,7 @@ reason = "the reader state takes only its three codes once clocked; the fourth c
 #   one rx_clk cycle (2.25 core cycles) to write, except when a synchronizer bit resolves late,
 #   which only the late-resolution runs model and the mutant runs do not contain.
 # - reset_sync functional stuck at 1 in the receive domain: it differs only in test mode, where
-#   the receive-domain reset then stays asserted for two receive-domain edges after rx_rst_n
-#   rises instead of following the port. Those edges are capture or shift pulses, whose result
-#   is seen only through the scan chains, which the RTL does not contain.
+#   the receive-domain reset then stays asserted for three receive-domain edges after rx_rst_n
+#   rises (the synchronizer's two and the domain register's) instead of following the port.
+#   Those edges are capture or shift pulses, whose result is seen only through the scan chains,
+#   which the RTL does not contain. The unit bench of the synchronizer catches it.
