@@ -145,8 +145,8 @@ SIGNOFF_ARGS ?=
 
 # Release 1.0 is built, checked and signed off, then release 1.1 on top of it. Releases 1.2, 1.3 and
 # 1.4 share nothing with them up to their sign-off, so their flows and checks run meanwhile, one
-# after the other in a make of their own, logged in release_1.2.log to release_1.4.log (1.4 starts
-# from the final layout of 1.3). Their sign-offs come last, one at a time, each followed by its speed
+# after the other in a make of their own, logged in release_1.2.log to release_1.4.log. Their
+# sign-offs come last, one at a time, each followed by its speed
 # report at 0.625 ns, and then the recovery reports of 1.1 to 1.4 from their sign-off runs and the
 # scan coverage of all five.
 .PHONY: signoff_1.0
@@ -154,13 +154,13 @@ signoff:
 	@mkdir -p $(WORK)
 	@{ $(MAKE) --no-print-directory r12_signoff_inputs > $(WORK)/release_1.2.log 2>&1; r12=$$?; \
 	  $(MAKE) --no-print-directory g16_signoff_inputs > $(WORK)/release_1.3.log 2>&1; g16=$$?; \
-	  fs14=1; [ $$g16 -eq 0 ] && { $(MAKE) --no-print-directory fs14_signoff_inputs > $(WORK)/release_1.4.log 2>&1; fs14=$$?; }; \
+	  $(MAKE) --no-print-directory fs14_signoff_inputs > $(WORK)/release_1.4.log 2>&1; fs14=$$?; \
 	  [ $$r12 -eq 0 ] && [ $$g16 -eq 0 ] && [ $$fs14 -eq 0 ]; } & release=$$!; \
 	$(MAKE) --no-print-directory signoff_1.0 eco_signoff; status=$$?; \
 	wait $$release; release_status=$$?; \
 	for release in 1.2 1.3 1.4; do \
 	  echo "release $$release flow and checks (log $(WORK)/release_$$release.log):"; \
-	  grep -E '^(views_check|clock_report|vt_share|scan_flush|exceptions|occ_bench|xcheck|equivalence|recovery_report):' \
+	  grep -E '^(views_check|clock_report|vt_share|scan_flush|exceptions|occ_bench|xcheck|equivalence|recovery_report|survivor_tests):' \
 	    $(WORK)/release_$$release.log | tail -60; \
 	done; \
 	echo "releases 1.2 to 1.4 flows and checks, exit $$release_status"; \

@@ -863,10 +863,9 @@ rx_clk at SS into account.
 Release 1.4: full scan of the 1.6 GHz grade
 -------------------------------------------
 
-Release 1.4 is the layout of 1.3 with the 142 falling-edge registers made scan flops in
-place (run r24). Outline, pins, macros, grid, clock trees and every other cell and wire of
-1.3 are unchanged, which sign-off's frozen check holds the final DEF to. What changes for the
-level above, against 1.3:
+Release 1.4 is the 1.4 logic laid out with the flow of 1.3, and then its 142 falling-edge
+registers made scan flops in place by an ECO (run r27). Outline, pins, macros and grid are those
+of 1.3; placement, clock trees and wiring are new. What changes for the level above, against 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -880,19 +879,19 @@ level above, against 1.3:
    * - Liberty
      - ``views/1.3/``
      - ``views/1.4/usb4_decode_slow.lib``, ``views/1.4/usb4_decode_fast.lib``, written one
-       corner a session and read back within 0.41 ps (SS) and 0.42 ps (FF) of the layout
+       corner a session and read back within 0.40 ps of the layout at SS and at FF
    * - Clock insertion and skew, SS / FF
      - core 326.8/48.4 and 212.2/29.3 ps, rx 198.7/22.9 and 126.5/16.6 ps, shift
        368.0/48.4 and 242.6/32.3 ps
-     - core 326.8/48.4 and 212.2/29.3 ps, rx 198.9/22.9 and 126.6/16.6 ps, shift
-       368.0/48.4 and 242.7/32.4 ps; the twins sit on the leaves of the flops they replace
+     - core 303.0/30.0 and 203.4/24.3 ps, rx 198.0/22.8 and 127.3/15.8 ps, shift
+       345.2/33.0 and 232.6/27.6 ps; the twins sit on the leaves of the flops they replace
    * - Scan chains
      - 16 chains of 1,070 to 1,478 flops; 142 falling-edge registers outside
-     - 16 chains; scan_in[0] and scan_in[11] (rx_clk) have 1,141 flops each, the first 71 of
-       them falling-edge twins; the longest chain stays at 1,478
+     - 16 chains; scan_in[11] and scan_in[12] (rx_clk) have 1,141 and 1,142 flops, the first
+       71 of each falling-edge twins; the longest chain has 1,478
    * - Scan coverage
      - 22,822 of 22,994 flops (99.25%)
-     - 22,964 of 22,994 flops (99.87%); only the OCC flops and reset synchronizer stages stay out
+     - 22,966 of 22,996 flops (99.87%); only the OCC flops and reset synchronizer stages stay out
    * - Chain description
      - none
      - ``views/1.4/scan_chains.txt`` (see Scan chain view)
