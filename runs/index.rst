@@ -378,3 +378,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,393
      - r27_repairs.rst
+   * - r28
+     - 20d4b3d
+     - ``make fs14_signoff``, clean clone, empty build (43 minutes): 1.4 SIGNOFF PASS, 32 checks, record within bounds; final DEFs byte-equal to r27a and r27c
+     - +18.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 14,393
+     - r27_repairs.rst

@@ -158,6 +158,18 @@ mixed-edge scan case on chain 11, the first rx_clk chain of this layout (it spli
 before, which is now a core_clk chain, so the case now finds the chain itself). The survivors of
 1.4 are caught, 4 of 4, the reset synchronizer one by ``reset_sync_register_tb``.
 
+Run r28: the same from a clean clone
+------------------------------------
+
+``make fs14_signoff`` in a fresh clone of commit ``20d4b3d`` (the r27 rows in
+``runs/signoff.csv``) with an empty build folder, 02:50 to 03:33 UTC (43 minutes, largest process
+15.3 GB): synthesis, both layout stages, views and their read-back, every project check of 1.4
+(the repairs 5 of 5 among them) and then sign-off, SIGNOFF PASS with 32 checks, the record check
+included (19 of 19 figures within the bounds of the r27 rows). The final DEFs of both stages are
+byte-equal to r27's (SHA-256 of the 1.4 final DEF ``5f970bce...``). The commits after ``20d4b3d``
+change documents, a comment of the 1.4 configuration and the order of make signoff's background
+builds.
+
 Weaknesses
 ----------
 
@@ -175,3 +187,5 @@ Weaknesses
   it rises. Lock bits between that point and the lanes' next lock are not checked.
 * The four defects stand in releases 1.0 to 1.3, which keep their layouts.
 * Release bars (``--release``) were not run for 1.4.
+* No clean ``make signoff`` of all five releases has run since the repairs: r28 rebuilt and
+  signed off 1.4 alone, and 1.0 to 1.3 rest on r26.

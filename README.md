@@ -61,7 +61,7 @@ estimates.
 * Release 1.1 gave SIGNOFF PASS and passed the release bars in r10 (commit `2367d1d`), and passed again in r13, r21 and r26.
 * Release 1.2 is not signed off. It gave SIGNOFF OPEN in r12d (commit `d4e9029`), r13 (commit `626b89b`), r21 (commit `ddc5057`) and r26 (commit `12aad5b`), with only the listed cell-area goal open.
 * Release 1.3 gave SIGNOFF PASS and passed the release bars in r21 (commit `ddc5057`), on the layout of r20 (commit `5e8c16a`), and passed again in r26.
-* Release 1.4 with its four logic repairs gave SIGNOFF PASS in r27 (commit `066dc6c`, working build), 31 checks in func, shift and capture, on the new layout of r27c (`runs/r27_repairs.rst`). Release 1.4 as it stood before the repairs (the scan ECO on the layout of 1.3) gave SIGNOFF PASS in r25 and r26 and builds at commit `6c37a32`.
+* Release 1.4 with its four logic repairs gave SIGNOFF PASS in r27 (commit `066dc6c`, working build), 31 checks in func, shift and capture, on the new layout of r27c, and again in r28, `make fs14_signoff` from a clean clone of commit `20d4b3d` (43 minutes, final DEF byte-equal, record within bounds; `runs/r27_repairs.rst`). Release 1.4 as it stood before the repairs (the scan ECO on the layout of 1.3) gave SIGNOFF PASS in r25 and r26 and builds at commit `6c37a32`.
 * Run r26 (commit `12aad5b`) was one clean-checkout `make signoff` of all five releases as they then stood: SIGNOFF PASS for 1.0, 1.1, 1.3 and 1.4 and SIGNOFF OPEN for 1.2 with only its listed cell-area goal open (`runs/r26_five_releases.rst`). No such run of all five has been made since the 1.4 repairs.
 
 The changes, runs, figures and weaknesses of each release are given in full in `doc/releases.rst`.
