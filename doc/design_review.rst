@@ -93,8 +93,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` value.
    * - S3
      - After a core reset or a bad HEC the parser has no rule for finding the next header, so a payload word can be taken as a header.
      - high
-     - Hunting state: framing is accepted on a good header linked by its length to a second good header. Words meanwhile are unframed and start nothing.
-     - ``hunting``, and the reset runs.
+     - Hunting state: framing is accepted on a good header linked by its length to a second good header. Words meanwhile are unframed and start nothing. From release 1.4, idle words before the second header are skipped, so a link with an idle word between packets frames too.
+     - ``hunting``, and the reset runs; from 1.4 also ``hunting_idle`` (``make repairs_1.4``).
    * - S4
      - With the output time copy loaded at t + L and stamps computed as copy minus L, every stamp after a load is L too low.
      - medium
