@@ -683,8 +683,11 @@ Where release 1.4 stands
 Release 1.4 with the repairs gave SIGNOFF PASS in run r27 (``signoff run
 signoff/usb4_decode_1.4.toml --record`` in the working build, files of commit ``066dc6c``, on
 the layout of r27c), 31 checks in func, shift and capture at 0.625 ns with every goal met. Before
-the repairs, 1.4 gave SIGNOFF PASS in r25 and in the clean run r26. The release bars
-(``--release``) were not run for 1.4.
+the repairs, 1.4 gave SIGNOFF PASS in r25 and in the clean run r26. The same sign-off from a
+clean clone of commit ``20d4b3d`` (run r28, ``make fs14_signoff``, 43 minutes) gave SIGNOFF PASS
+with 32 checks, its final DEF byte-equal to r27's, and the release bars (``signoff run
+signoff/usb4_decode_1.4.toml --release``, run r29, on that clone and build) gave SIGNOFF PASS with
+every recorded figure within its bounds.
 
 .. list-table::
    :header-rows: 1

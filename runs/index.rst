@@ -388,3 +388,13 @@ rows give sign-off's own figures. Area is standard-cell area without fill, in um
      - 0
      - 14,393
      - r27_repairs.rst
+   * - r29
+     - 20d4b3d
+     - ``signoff run signoff/usb4_decode_1.4.toml --release`` on the clone and build of r28 (33 minutes): SIGNOFF PASS, 32 checks, record 19 of 19 within bounds
+     - +18.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 14,393
+     - r27_repairs.rst

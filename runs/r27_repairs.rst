@@ -170,6 +170,11 @@ byte-equal to r27's (SHA-256 of the 1.4 final DEF ``5f970bce...``). The commits 
 change documents, a comment of the 1.4 configuration and the order of make signoff's background
 builds.
 
+Run r29 is ``signoff run signoff/usb4_decode_1.4.toml --release`` on the clone and build of r28,
+03:53 to 04:26 UTC: SIGNOFF PASS, 32 checks, the record check 19 of 19 within the bounds of the r27
+rows. CI's ``.ci/run`` on a fresh clone of commit ``93c7832`` with an empty HOME ran beside it and
+passed in 2,610 s, the repair tests (5 of 5) and ``make flow_cases`` included.
+
 Weaknesses
 ----------
 
@@ -186,6 +191,5 @@ Weaknesses
 * The STATUS rule is checked from 64 cycles after ``rx_rst_n`` falls to 32 ``rx_clk`` cycles after
   it rises. Lock bits between that point and the lanes' next lock are not checked.
 * The four defects stand in releases 1.0 to 1.3, which keep their layouts.
-* Release bars (``--release``) were not run for 1.4.
 * No clean ``make signoff`` of all five releases has run since the repairs: r28 rebuilt and
   signed off 1.4 alone, and 1.0 to 1.3 rest on r26.

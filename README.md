@@ -61,10 +61,11 @@ estimates.
 * Release 1.1 gave SIGNOFF PASS and passed the release bars in r10 (commit `2367d1d`), and passed again in r13, r21 and r26.
 * Release 1.2 is not signed off. It gave SIGNOFF OPEN in r12d (commit `d4e9029`), r13 (commit `626b89b`), r21 (commit `ddc5057`) and r26 (commit `12aad5b`), with only the listed cell-area goal open.
 * Release 1.3 gave SIGNOFF PASS and passed the release bars in r21 (commit `ddc5057`), on the layout of r20 (commit `5e8c16a`), and passed again in r26.
-* Release 1.4 with its four logic repairs gave SIGNOFF PASS in r27 (commit `066dc6c`, working build), 31 checks in func, shift and capture, on the new layout of r27c, and again in r28, `make fs14_signoff` from a clean clone of commit `20d4b3d` (43 minutes, final DEF byte-equal, record within bounds; `runs/r27_repairs.rst`). Release 1.4 as it stood before the repairs (the scan ECO on the layout of 1.3) gave SIGNOFF PASS in r25 and r26 and builds at commit `6c37a32`.
+* Release 1.4 with its four logic repairs gave SIGNOFF PASS in r27 (commit `066dc6c`, working build), 31 checks in func, shift and capture, on the new layout of r27c, and again in r28, `make fs14_signoff` from a clean clone of commit `20d4b3d` (43 minutes, final DEF byte-equal, record within bounds), and it passed the release bars on that clone and build in r29 (`runs/r27_repairs.rst`). Release 1.4 as it stood before the repairs (the scan ECO on the layout of 1.3) gave SIGNOFF PASS in r25 and r26 and builds at commit `6c37a32`.
 * Run r26 (commit `12aad5b`) was one clean-checkout `make signoff` of all five releases as they then stood: SIGNOFF PASS for 1.0, 1.1, 1.3 and 1.4 and SIGNOFF OPEN for 1.2 with only its listed cell-area goal open (`runs/r26_five_releases.rst`). No such run of all five has been made since the 1.4 repairs.
 
-The changes, runs, figures and weaknesses of each release are given in full in `doc/releases.rst`.
+The commits after `93c7832`, on which CI last ran here, change run records and documents only. The
+changes, runs, figures and weaknesses of each release are given in full in `doc/releases.rst`.
 
 ## What stays open
 
@@ -105,7 +106,7 @@ Release 1.4:
   assertion of each domain reset, with no metastability model.
 * The simulator and sign-off's Verilator draw different stimuli from one seed, because two random
   draws in one argument list are evaluated in opposite orders. Both pass.
-* The release bars (`signoff run --release`) were not run for 1.4, and no ATPG has read its chain description.
+* No ATPG has read the chain description of 1.4.
 * The flush and OCC benches run without a metastability model and the flush without delays, so
   the 2 ns and 3 ns tester offsets only order events; shift-mode timing covers the margins.
 
@@ -129,9 +130,12 @@ It runs sign-off's function checks of all five releases, the OCC testbench, the 
 reset check on the RTL and the final netlist, the flow at full size to the final routed
 layout, a check of that layout against `signoff/pending`, the floorplan check,
 `signoff run --early` on the placed DEF, equivalence of the final netlist with the RTL and
-the tests of the surviving mutants. On a fresh clone of commit `4eb25cd` with an empty HOME it
-passed in 2,581 s (43.0 minutes) with nothing else on the machine, before the function checks
-of 1.4 were added to it. CI stops at 180 minutes. The layouts of 1.1 to 1.4 are left out of CI
+the tests of the surviving mutants and of the repairs of 1.4. The layout check fails on
+negative setup or hold slack in any of the three modes, router violations, unplaced cells,
+unrouted nets or a missing supply that `signoff/pending` does not list, and `make flow_cases`
+shows it failing on each kind of bad report. On a fresh clone of commit `93c7832` with an empty
+HOME it passed in 2,610 s (43.5 minutes), with the release bars of 1.4 (run r29) running beside
+it. CI stops at 180 minutes. The layouts of 1.1 to 1.4 are left out of CI
 for their time.
 
     make signoff
@@ -140,8 +144,10 @@ rebuilds all five releases from a clean checkout to GDS, writes and reads back t
 views, runs the project's own checks and then the sign-off of each release, one at a time
 because one sign-off run peaks at about 35 GB, and ends with the scan coverage of all five.
 With `SIGNOFF_ARGS=--record` it writes the figures to `runs/signoff.csv`. For
-all five releases, on a fresh clone of commit `12aad5b` (run r26), it took 4 hours 40 minutes
-and the machine's memory in use peaked at 35.8 GB (sampled from the 78th minute on).
+all five releases as they stood at commit `12aad5b` (run r26) it took 4 hours 40 minutes
+and the machine's memory in use peaked at 35.8 GB (sampled from the 78th minute on). Release 1.4
+now has synthesis and a layout of its own before its scan ECO; `make fs14_signoff` alone, from a
+clean clone (run r28), took 43 minutes.
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
