@@ -110,7 +110,7 @@ Release 1.4:
 * The flush and OCC benches run without a metastability model and the flush without delays, so
   the 2 ns and 3 ns tester offsets only order events; shift-mode timing covers the margins.
 
-Synthesis of 1.3 is given a 560 ps input delay on the configuration inputs. This is the usual
+Synthesis of 1.3 and 1.4 is given a 560 ps input delay on the configuration inputs. This is the usual
 over-constraint for synthesis alone, and the layout and sign-off time the 320 ps budget of the
 specification.
 
