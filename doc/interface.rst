@@ -676,7 +676,7 @@ order.
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - All core state returns to its reset value: registers, triggers, time base, parsers, sideband decoders, configuration port (a packet in progress is lost whole). Outputs are low. The crossing FIFOs stop taking receive words and are emptied. After release the path context is cleared (every entry of every bank, 256 core cycles); receive words are dropped until the clear ends, and the parsers then start hunting. ``cfg_ready`` rises within 300 core cycles after ``core_rst_n`` rises.
+     - All core state returns to its reset value: registers, triggers, time base, parsers, sideband decoders, configuration port (a packet in progress is lost whole). Outputs other than ``cfg_ready`` are low from the second rising ``core_clk`` edge with ``core_rst_n`` low (new in release 1.4; from the first in releases 1.0 to 1.3). The crossing FIFOs stop taking receive words and are emptied. After release the path context is cleared (every entry of every bank, 256 core cycles); receive words are dropped until the clear ends, and the parsers then start hunting. ``cfg_ready`` rises within 300 core cycles after ``core_rst_n`` rises.
    * - ``rx_rst_n`` alone
      - The lane front ends lose lock and the bonding loses deskew. The crossing FIFOs stop and are emptied: no word is delivered twice and no stale word is delivered. A packet open in a parser is cut short, and the parser starts hunting. The core side otherwise runs on: triggers, context, configuration and the time base are unaffected, and words already in the core leave as usual.
    * - Both
